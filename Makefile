@@ -106,7 +106,7 @@ test ! -s $(FLOW_OUT)/reports/$(1)_untimed_$(2).txt || \
 endef
 
 # clock tree, with the coarse gates moved beside the clock pin
-$(eval $(call stamp,cts,$(FLOW_OUT)/3_3_place.odb flow/cts.tcl $(COMMON_TCL) $(FLOW_SDC),$(CORNER_VARS) $(CTS_VARS)))
+$(eval $(call stamp,cts,$(FLOW_OUT)/3_3_place.odb flow/cts.tcl flow/clock_balance.tcl $(COMMON_TCL) $(FLOW_SDC),$(CORNER_VARS) $(CTS_VARS)))
 $(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/stamps/cts.sha256
 	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/logs/4_1_cts.log 2>&1
 
@@ -140,13 +140,14 @@ $(eval $(call stamp,detail_route,$(FLOW_OUT)/5_1_grt.odb flow/detail_route.tcl $
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detail_route.sha256
 	$(call TIMED,detail_route) $(OPENROAD) flow/detail_route.tcl > $(FLOW_OUT)/logs/5_2_route.log 2>&1
 
-# repair on the extracted layout and incremental routing, when the routed database misses timing
-# threshold-voltage swaps on the routed wires, then delay buffers for the hold misses that no swap mends,
-# with their nets routed again and the layout extracted anew
-$(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/eco_apply.py flow/eco_hold.tcl $(COMMON_TCL) $(FLOW_SDC) $(MODE_CHECK_FILES),$(CORNER_VARS) $(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS)))
+# repair on the extracted layout and incremental routing, when the routed database misses timing: the clock
+# tree balanced again, threshold-voltage swaps on the routed wires, then delay buffers for the hold misses that
+# no swap mends, with the changed nets routed again and the layout extracted anew after each routing
+$(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/eco_clock.tcl flow/clock_balance.tcl flow/eco.tcl flow/eco_apply.py flow/eco_hold.tcl $(COMMON_TCL) $(FLOW_SDC) $(MODE_CHECK_FILES),$(CORNER_VARS) $(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS)))
 $(FLOW_OUT)/5_2_eco.odb: $(FLOW_OUT)/stamps/eco.sha256
+	$(call TIMED,eco_clock) $(OPENROAD) flow/eco_clock.tcl > $(FLOW_OUT)/logs/5_2_clock.log 2>&1
 	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/logs/5_2_eco.log 2>&1
-	openroad -no_init -no_splash -python flow/eco_apply.py $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_2_eco_swaps.txt $@ \
+	openroad -no_init -no_splash -python flow/eco_apply.py $(FLOW_OUT)/5_2_clock.odb $(FLOW_OUT)/5_2_eco_swaps.txt $@ \
 	  >> $(FLOW_OUT)/logs/5_2_eco.log 2>&1
 	$(call TIMED,eco_hold) $(OPENROAD) flow/eco_hold.tcl > $(FLOW_OUT)/logs/5_2_eco_hold.log 2>&1
 	$(call mode_timing,5_2_eco)

@@ -129,7 +129,13 @@ export ECO_HOLD_MARGIN := 2
 # delay cell in front of an endpoint whose hold no swap can mend, and at most this many per endpoint
 export ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
 export ECO_HOLD_MAX_BUFFERS := 3
-ECO_VARS := ECO_HOLD_SETUP_RESERVE ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_MAX_BUFFERS
+# Clock pin slew at TT, in ps, above which the ECO takes a larger leaf driver (sign-off limit 60), and the
+# window at SS below the latest clock pin within which it balances the extracted tree (skew target 80). Run r17's
+# extracted clock pins spread 22 ps wider than the placement estimate at the tree stage.
+export ECO_CLOCK_SLEW := 50
+export ECO_CLOCK_WINDOW := 68
+ECO_VARS := ECO_HOLD_SETUP_RESERVE ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_MAX_BUFFERS ECO_CLOCK_SLEW ECO_CLOCK_WINDOW \
+  CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP
 
 # stream: the platform's layer map and cell layouts; the SRAM abstracts have no layout of their own
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

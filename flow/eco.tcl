@@ -1,15 +1,11 @@
 set corners {SS FF}
 set libraries REPAIR_LIBS
 source flow/open.tcl
-read_db $::env(FLOW_OUT)/5_2_route.odb
+read_db $::env(FLOW_OUT)/5_2_clock.odb
 source flow/rc.tcl
 
-# parasitics of the routed layout at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_OUT)/5_2_route.spef
 foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_OUT)/5_2_route.spef
+  read_spef -corner $corner $::env(FLOW_OUT)/5_2_clock.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc

@@ -3,10 +3,11 @@ set libraries REPAIR_LIBS
 source flow/open.tcl
 read_db $::env(FLOW_OUT)/5_2_eco.odb
 source flow/rc.tcl
+source flow/eco_route.tcl
 
 # the swaps keep every wire, so the routed layout's parasitics hold
 foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_OUT)/5_2_route.spef
+  read_spef -corner $corner $::env(FLOW_OUT)/5_2_clock.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -27,19 +28,13 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 puts "eco hold: [llength $ends] endpoints under $margin ps"
 if {[llength $ends] == 0} {
-  file copy -force $::env(FLOW_OUT)/5_2_route.spef $::env(FLOW_OUT)/5_2_eco.spef
+  file copy -force $::env(FLOW_OUT)/5_2_clock.spef $::env(FLOW_OUT)/5_2_eco.spef
   exit
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set names_before [inst_names]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -48,7 +43,6 @@ global_route -start_incremental
 
 # A new net has no parasitics until it is routed, so the timer sees the buffer without its wire, which
 # understates the added delay: the loop stops at the margin with the wire still to come.
-set changed_nets {}
 set added 0
 foreach name $ends {
   for {set step 0} {$step < $::env(ECO_HOLD_MAX_BUFFERS)} {incr step} {
@@ -63,7 +57,6 @@ foreach name $ends {
       break
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lappend changed_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -74,34 +67,8 @@ foreach name $ends {
 }
 puts "eco hold: $added delay buffers"
 
-# only the new buffers move into place
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-foreach net [lsort -unique $changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_OUT)/reports/5_2_eco_drc.rpt -verbose 1
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    puts "eco hold: [$net getName] has no wires"
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  error "eco hold: $unrouted nets without wires"
-}
+set changed [place_changed $names_before {}]
+route_changed $changed $::env(FLOW_OUT)/reports/5_2_eco_drc.rpt "eco hold"
 
 write_db $::env(FLOW_OUT)/5_2_eco.odb
 define_process_corner -ext_model_index 0 X
