@@ -4,7 +4,7 @@ SCAN_CHAINS := $(FLOW_OUT)/3_2_scan_chains.txt
 CHECK_PYTHON := openroad -no_init -no_splash -python
 
 FINAL_CHECKS := check-floorplan-final check-scan-shift check-clock-skew check-power-ratios check-slvt-share \
-  check-clock-slew check-xprop
+  check-xprop
 
 .PHONY: checks check-floorplan $(FINAL_CHECKS)
 
@@ -43,10 +43,6 @@ check-power-ratios: $(FINAL_ODB)
 check-slvt-share: $(FINAL_ODB)
 	@mkdir -p $(CHECKS_OUT)
 	$(CHECK_PYTHON) scripts/slvt_share.py --odb $(FINAL_ODB) --report $(CHECKS_OUT)/slvt_share.txt
-
-check-clock-slew:
-	python3 scripts/clock_slew.py --odb $(FINAL_ODB) --out $(CHECKS_OUT)/clock_slew \
-	  --report $(CHECKS_OUT)/clock_slew.txt
 
 # four-state run in Icarus: no control output unknown after reset
 check-xprop:

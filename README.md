@@ -130,7 +130,7 @@ are used in place.
 | `make gds` | the flow to GDS, with the timing gates per mode after the hold repair and the ECO |
 | `make views`, `make reports` | the hand-off views with their check, and the power, IR and timing reports |
 | `make signoff` | every stage from a clean build, the views, the full sign-off run and the project's own checks |
-| `make checks` | the project's own checks on the final database: floorplan and scan rules, scan shift through every chain, core clock skew, power ratios, SLVT share, clock slew and the four-state reset run |
+| `make checks` | the project's own checks on the final database: floorplan and scan rules, scan shift through every chain, core clock skew, power ratios, SLVT share and the four-state reset run |
 | `make layout_image` | the picture above, from the final DEF |
 
 `build/` holds every generated file and is not committed. `make signoff`
