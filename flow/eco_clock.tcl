@@ -6,10 +6,8 @@ source flow/rc.tcl
 source flow/clock_balance.tcl
 source flow/eco_route.tcl
 
-# parasitics of the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_OUT)/5_2_route.spef
+# Parasitics of the routed layout, extracted in a session of its own: detailed routing after an extraction in
+# the same session found 95 nets broken and crashed (run r17's database).
 foreach corner $corners {
   read_spef -corner $corner $::env(FLOW_OUT)/5_2_route.spef
 }
@@ -126,6 +124,7 @@ route_changed $changed $::env(FLOW_OUT)/reports/5_2_clock_drc.rpt "eco clock"
 
 set_dont_touch [get_cells -quiet $clock_cells]
 write_db $::env(FLOW_OUT)/5_2_clock.odb
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/5_2_clock.spef
 foreach corner $corners {

@@ -1,0 +1,7 @@
+source flow/open.tcl
+read_db $::env(EXTRACT_DB)
+source flow/rc.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
