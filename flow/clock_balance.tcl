@@ -89,7 +89,7 @@ proc delay_subtree {inst added goal window step} {
 # clock cell whose whole subtree arrives early gets buffers in front of its clock input, as high in the tree as
 # the latest pin below it allows, so that a clock gate sees the later clock of its own registers and every pin
 # ends within the window below the latest one before balancing.
-proc balance_tree {window step label refresh} {
+proc balance_tree {window step label refresh passes} {
   global block earliest added_buffers
   set added_buffers 0
   set goal [subtree_arrivals]
@@ -99,7 +99,7 @@ proc balance_tree {window step label refresh} {
       lappend roots [$iterm getInst]
     }
   }
-  for {set pass 0} {$pass < 3} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set before $added_buffers
     foreach root $roots {
       delay_subtree $root 0 $goal $window $step

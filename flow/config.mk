@@ -134,8 +134,10 @@ export ECO_HOLD_MAX_BUFFERS := 3
 # extracted clock pins spread 22 ps wider than the placement estimate at the tree stage.
 export ECO_CLOCK_SLEW := 50
 export ECO_CLOCK_WINDOW := 68
+# delay of one routed delay buffer at SS, in ps: two in front of the prefetcher's gate added 62.2 ps on r17's layout
+export ECO_CLOCK_STEP := 31
 ECO_VARS := ECO_HOLD_SETUP_RESERVE ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_MAX_BUFFERS ECO_CLOCK_SLEW ECO_CLOCK_WINDOW \
-  CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP
+  ECO_CLOCK_STEP CTS_BUFFERS CTS_DELAY_BUFFER
 
 # stream: the platform's layer map and cell layouts; the SRAM abstracts have no layout of their own
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

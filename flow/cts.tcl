@@ -249,7 +249,7 @@ estimate_parasitics -placement
 balance_tree $::env(CTS_BALANCE_WINDOW) $::env(CTS_DELAY_STEP) cts {
   detailed_placement
   estimate_parasitics -placement
-}
+} 3
 
 check_placement -verbose
 

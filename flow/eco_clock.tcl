@@ -114,9 +114,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
-# balance on the extracted tree, as the tree stage does on the placement estimate
+# Balance on the extracted tree, as the tree stage does on the placement estimate, in one pass: a new buffer's
+# net has no parasitics until it is routed, so the timer sees it about 10 ps faster than it will be.
 set delay_cell $::env(CTS_DELAY_BUFFER)
-balance_tree $::env(ECO_CLOCK_WINDOW) $::env(CTS_DELAY_STEP) "eco clock" {}
+balance_tree $::env(ECO_CLOCK_WINDOW) $::env(ECO_CLOCK_STEP) "eco clock" {} 1
 
 puts "eco clock: [llength $resized] buffers resized, $added_buffers delay buffers added"
 set changed [place_changed $names_before $resized]
