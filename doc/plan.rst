@@ -874,14 +874,19 @@ SS and FF with 10 ps of margin, which the routed clock tree consumes:
 run r16 lost 17.5 ps of hold between global route and extraction. Global
 route repairs slew with a 25% margin, setup on its own parasitics, and
 hold again, and detailed routing starts only at -10 ps of setup or better.
-The ECO works on the extracted layout. It swaps threshold voltages for
-setup, slows cells back for hold where setup allows it, and puts a delay
-buffer in front of every endpoint still under 2 ps of hold, which covers
-the half picosecond by which a mode's own port references differ from the
-merged constraints'. The clock tree's buffers are never resized or swapped
-after the tree is built. The hold stage and the ECO end with each mode's
-own constraints timed at SS, TT and FF, and fail on any negative slack
-there (the hold stage on hold alone).
+The ECO works on the extracted layout. It first mends the clock tree:
+every buffer that drives a clock pin over 50 ps at TT takes the next size,
+10 ps inside sign-off's limit of 60 ps, and the core clock pins are
+balanced at SS to a window of 68 ps below the latest pin, which leaves
+12 ps of the 80 ps skew target for the routing of the new buffers. Each
+delay buffer is counted at 31 ps, its delay once routed. The ECO then
+swaps threshold voltages for setup, slows cells back for hold where setup
+allows it, and puts a delay buffer in front of every endpoint still under
+2 ps of hold, which covers the half picosecond by which a mode's own port
+references differ from the merged constraints'. No repair resizes or swaps
+a clock buffer apart from the ECO's clock step. The hold stage and the ECO
+end with each mode's own constraints timed at SS, TT and FF, and fail on
+any negative slack there (the hold stage on hold alone).
 
 Targets
 -------
