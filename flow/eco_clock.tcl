@@ -96,11 +96,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lappend drivers [get_full_name [get_cells -of_objects $driver]]
   }
   set count 0
+  set largest {}
   foreach name [lsort -unique $drivers] {
     set master [get_property [get_cells $name] ref_name]
     set index [lsearch -exact $::env(CTS_BUFFERS) $master]
-    if {$index < 0 || $index == [llength $::env(CTS_BUFFERS)] - 1} {
-      puts "eco clock: $name ($master) drives a slow clock pin and has no larger size"
+    if {$index < 0} {
+      puts "eco clock: $name ($master) drives a slow clock pin and is no tree buffer"
+      continue
+    }
+    if {$index == [llength $::env(CTS_BUFFERS)] - 1} {
+      lappend largest $name
       continue
     }
     set larger [lindex $::env(CTS_BUFFERS) [expr {$index + 1}]]
@@ -114,12 +119,32 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# A driver of the largest size whose pins stay slow has a long wire: in run r18 a BUFx12 drove 13 registers
+# 20 um away over 73 um of routed wire (75 ps at TT). It moves to the middle of its loads.
+foreach name $largest {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+  }
+  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  puts "eco clock: $name moves to the middle of its $loads loads"
+  lappend resized $name
+}
+
 # Balance on the extracted tree, as the tree stage does on the placement estimate, in one pass: a new buffer's
 # net has no parasitics until it is routed, so the timer sees it about 10 ps faster than it will be.
 set delay_cell $::env(CTS_DELAY_BUFFER)
 balance_tree $::env(ECO_CLOCK_WINDOW) $::env(ECO_CLOCK_STEP) "eco clock" {} 1
 
-puts "eco clock: [llength $resized] buffers resized, $added_buffers delay buffers added"
+puts "eco clock: [llength $resized] buffers resized or moved, $added_buffers delay buffers added"
 set changed [place_changed $names_before $resized]
 route_changed $changed $::env(FLOW_OUT)/reports/5_2_clock_drc.rpt "eco clock"
 
