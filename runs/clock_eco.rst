@@ -130,3 +130,84 @@ one failure was the pending row for the clock slew, under which nothing
 failed any more. Both rows were then taken out of ``signoff/pending``. t3
 is a trial on r17's routed database and not a run of the flow. Run r18
 builds every stage from a clean checkout with this ECO.
+
+Run r18
+-------
+
+r18 built every stage from a clean checkout of commit 7fb4edb, on eight
+threads. During its hold stage the checkout was brought to commit 4ef5c48,
+which changes ``signoff/pending`` and documents only, so that sign-off read
+the emptied pending list. No stage's inputs changed, as the stage hashes
+show. The stages up to the tree equal r16's. The hold stage does not: with
+the same inputs it read -8.86 ps of setup and 12.05 ps of hold at SS in
+``func``, against -9.01 ps and 11.89 ps in r16, so its repair does not
+repeat exactly, and every later figure differs a little from r17's.
+
+.. list-table:: r18 by stage, worst slack at SS and FF in the flow's merged constraints (ps)
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+   * - repair after the tree
+     - -1.42
+     -
+   * - hold repair (``func`` gate)
+     - -8.86
+     - 8.63 (FF)
+   * - global route, before and after its repair
+     - -35.62, -1.36
+     - 9.80
+   * - routed, extracted
+     - -1.93
+     - -5.80
+   * - ECO clock step, then threshold-voltage swaps
+     - -21.09, +5.19
+     - -5.25
+   * - ECO hold buffers (34 in front of 32 endpoints)
+     - +5.19
+     - +2.20
+
+The clock step found 82.7 ps of skew at SS on the routed layout, resized
+seven buffers, added five delay buffers and brought the skew to 70.4 ps.
+It could not mend one leaf net. The driver of queue 7's SRAM read and
+write pointer registers went to ``BUFx12``, and its 13 clock pins still
+read 75.3 ps at TT:
+
+.. code-block:: text
+
+   clkbuf_1_0__f__068365_/Y ^ 13.22:13.36          (BUFx12, output slew at TT)
+   u_queue_7.sram_read_q[2]$_SDFFCE_PN0P_/CLK ^ 66.98:75.25
+   Net clknet_1_0__leaf__068365_
+    Wire capacitance: 11.71-11.71
+    Number of loads: 13
+
+The registers lie about 20 um west of the driver, with queue 7's SRAM
+between them, so the routed wire goes round the macro and is 73 um long,
+and the slew is that of the wire. A larger driver cannot help there. The step now moves a driver of the largest size whose pins stay slow
+to the middle of its loads (commit 35fa316).
+
+Trial t4 ran that step on a copy of r18's routed database. It moved six
+drivers, and after routing the skew read 70.2 ps at SS. No register clock
+pin was over 50 ps at TT; the one pin left over 50 ps is the clock input of
+pattern table 0's SRAM gate at 57.7 ps, which sign-off's item does not
+count.
+
+Sign-off of r18
+---------------
+
+``make signoff`` took 15,675 s and gave SIGNOFF FAIL on the clock pin slew
+alone:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 24 items passed, 1744 s
+           fail slew/func/TT: 75.248 ps (at most 60), u_queue_7.sram_read_q[2]$_SDFFCE_PN0P_/CLK; 13 of 11319 pins over
+   PASS  slack        54 of 54 items passed, 594 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF FAIL integrity_scheduler (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Every other check passed, with setup at +5.2 ps (SS) and hold at +2.2 ps
+(FF), and so did every one of the project's own checks. The skew script
+read 70.6 ps at SS, 55.9 ps at TT and 49.6 ps at FF, against 86.5 ps, 66.0
+ps and 59.3 ps in r17, and the quarter-load ratio stayed at 39.0%.

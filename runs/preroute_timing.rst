@@ -122,3 +122,9 @@ so the ECO had no setup left to close. The r12 estimate read 8.7 ps
 where global route read 75 to 86 ps and extraction 72 ps; r16's calibrated
 estimate read 4.3 ps where global route read 35.6 ps before its own repair,
 and extraction then agreed with global route within 6 ps.
+
+r18 (commit 7fb4edb) followed r16 closely: -1.4 ps after the repair after
+the tree, -35.6 ps and -1.4 ps at global route before and after its
+repair, and -1.9 ps routed and extracted. Its ECO's new clock step then
+delayed early branches of the tree and cost 19 ps of setup, which 134
+swaps recovered to +5.2 ps (``runs/clock_eco.rst``).

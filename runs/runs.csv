@@ -30,3 +30,7 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "r16 ECO threshold-voltage step, stopped by the hold gate at FF",r16,a780299,5_2_eco,10.1,0,-9.0,0,0,,
 "r17 ECO with delay buffers on r16's routed database, every mode passes its gate",r17,ea7a345,5_2_eco,9.8,0,2.0,0,0,,
 "r17 final, sign-off (clock pin slew at TT and core skew at SS open)",r17,ea7a345,6_final,9.8,0,2.0,0,0,11107,83322
+"r18 at global route, after its repair",r18,7fb4edb,5_1_grt,-1.4,-2.4,9.8,0,,,
+"r18 routed, extracted, before the ECO",r18,7fb4edb,5_2_route,-1.9,-1.9,-5.8,0,0,,
+"r18 ECO clock step (skew 82.7 to 70.4 ps at SS) and threshold-voltage swaps",r18,7fb4edb,5_2_eco,5.2,0,-5.3,0,0,,
+"r18 ECO with 34 hold buffers, every mode passes its gate",r18,7fb4edb,5_2_eco,5.2,0,2.2,0,0,,

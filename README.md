@@ -11,7 +11,7 @@ control ring and ten SRAM macros, and is placed twelve times on the chip.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed layout of run r17 (commit ea7a345), drawn by
+The picture shows the routed layout of run r18 (commit 7fb4edb), drawn by
 `flow/layout_image.py`: the pattern-table SRAMs P0 and P1 on the west, the
 queue SRAMs Q0 to Q7 along the north and south edges, signal routing on M2
 and M3 (green), M4 and M5 (blue) and M6 and M7 (amber) over the standard-cell
@@ -20,59 +20,71 @@ is left out.
 
 ## Status
 
-The block is **not signed off**. Run r17 is the run of record. It took the
-databases of run r16, which built every stage from a clean checkout of
-commit a780299 to detailed routing, and ran the ECO and every stage after
-it at commit ea7a345, whose inputs to the earlier stages equal r16's, as the
-stage hashes showed. `make signoff` then gave SIGNOFF FAIL on two counts:
-ten clock pins over the 60 ps slew limit at TT (70.7 ps) and the figure
-record, which has since been renewed from r17. Of the project's own checks
-the core clock skew fails at SS (86.5 ps against 80 ps). Both misses come
-from the tree builder's root buffer, which is now `BUFx4` in place of
-`BUFx12` to bring the quarter-load ratio under its limit. Every timing,
-electrical, layout, power-grid, DRC and LVS check of sign-off passes, and
-the quarter-load ratio reads 39.0% against 40%. `runs/closure_runs.rst`
-records r14 to r17, `runs/preroute_timing.rst` the setup at each stage,
-and `signoff/pending` the two open items.
+The block is **not signed off**. Run r18 is the run of record: one `make
+signoff` from a clean checkout of commit 7fb4edb, every stage in a single
+pass, in 15,675 s on eight threads. During its hold stage the checkout was
+brought to commit 4ef5c48, which changes only `signoff/pending` and
+documents, so that sign-off read the emptied pending list; no stage's
+inputs changed. Sign-off gave SIGNOFF FAIL on one item: 13 clock pins over
+the 60 ps slew limit at TT, all on one leaf net of queue 7 (75.2 ps). Every
+other sign-off check and every one of the project's own checks passes,
+the core clock skew among them (70.6 ps at SS against 80 ps).
+
+The ECO's clock step, new in this run, resizes the drivers of slow clock
+pins and balances the extracted tree. In r18 it brought the skew from
+82.7 ps to 70.4 ps and resized seven leaf drivers, but one leaf net's
+registers lie on the far side of queue 7's SRAM from their driver, and a
+larger driver cannot speed up 73 um of wire. Commit 35fa316 moves such a driver to the middle of its
+loads. On a copy of r18's routed database it left no register clock pin
+over 50 ps at TT, with the skew at 70.2 ps. Run r18b repeats the ECO and
+every later stage at that commit on r18's routed database. Being resumed,
+it cannot sign the block off; a run from a clean checkout of commit 35fa316
+or later is the next step. `runs/clock_eco.rst` records the clock step, its
+trials and r18, `runs/closure_runs.rst` the runs r14 to r17, and
+`runs/preroute_timing.rst` the setup at each stage.
+
+The hold repair does not repeat exactly from run to run with the same
+inputs (r18 read -8.86 ps of setup where r16 read -9.01 ps), so a new run
+reproduces the figures below closely but not to the last digit.
 
 The RTL is frozen at commit 9e64f45, with one change since, the
 quarter-load clock gating of commit e0ce3cb, whose reason is the
 quarter-load power record (`runs/quarter_power.rst`).
 
-| target | limit | measured | source |
+| target | limit | measured in r18 | source |
 |---|---|---|---|
-| sustained demand rate | at least 0.999 per cycle | 1.0000 | bench `test=workload`, sign-off of r17 |
-| sustained check rate | at least 3.996 per cycle | 4.0000 | bench `test=workload`, r17 |
-| demand accept to first check | at most 10 cycles | 5 | bench `test=latency`, r17 |
-| bench runs, RTL and final netlist | all pass | 12 of 12 on the RTL; every gate-level run on the synthesized and final netlists (24 of 24 items) | sign-off bench and gatesim, r17 |
-| memory test on the final netlist | passes | passes (`test=mbist` in gatesim) | sign-off gatesim, r17 |
-| line and branch coverage | 90% each | 100% (828 of 828) and 100% (433 of 433), two model branches excluded with reasons | sign-off coverage, r17 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 | sign-off mutants, r17 |
-| synthesized cells | at most 1.5 x 96,000 | 71,594 at `FILTER_ENTRIES` = 32 | sign-off size, r17 |
-| die area, outline at 53% | 25,250 to 25,970 um2 | 25,656 um2 (182.736 x 140.400 um) | sign-off goals, r17 |
-| setup at SS, every mode | no negative slack | +9.8 ps | sign-off slack, r17 |
-| hold at SS, TT and FF, every mode | no negative slack | +2.0 ps (FF) | sign-off slack, r17 |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, worst slew 276 ps at SS against 320 | sign-off electrical, r17 |
-| clock pin slew at TT | at most 60 ps | 70.7 ps on 10 of 11,319 pins (open) | sign-off clocks, r17 |
-| core clock skew, every register and SRAM clock pin | at most 80 ps | 86.5 ps SS (open), 66.0 TT, 59.3 FF | `scripts/clock_skew.py`, r17 |
-| port register skew | 5% of the clock period | 39.8 ps at SS (core), 17.7 ps (ring) | sign-off clocks, r17 |
-| utilization at floorplan | 53% | 52.9% | `scripts/check_floorplan.py`, r17 |
-| die aspect ratio | 1.3:1 | 1.3015:1 | `scripts/check_floorplan.py`, r17 |
-| flops behind clock gates | at least 95% | 99.2% (11,225 of 11,319) | `scripts/power_ratios.py`, r17 |
-| idle power / full load, standard cells at SS | at most 15% | 7.9% (estimate) | `scripts/power_ratios.py`, r17 |
-| quarter load / full load, standard cells at SS | at most 40% | 39.0% (estimate) | `scripts/power_ratios.py`, r17 |
-| SLVT share of instances | at most 35% | 2.6% (2,181 of 83,322) | `scripts/slvt_share.py`, r17 |
-| scan shift, 16 chains, final netlist | every chain | 16 of 16 pass | `scripts/scan_shift.py`, r17 |
-| no control output unknown after reset | four-state run passes | passes, 256 checks | `tests/xprop/run_xprop.py`, r17 |
-| static IR drop at workload power | at most 2.4% per rail | 1.49% VDD, 1.57% VSS (estimate) | sign-off ir, r17 |
-| static IR drop at 1.25 times workload power | at most 3% per rail | 1.94% VDD, 2.16% VSS at SS (estimate) | `runs/handoff/ir.txt`, r17 |
-| DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off drc and lvs, r17 |
-| routing | no overflow, no violation | 0 overflow, 0 violations | r17 |
-| hand-off views | load, place twelve times, agree with the block | hand-off check passes, and fails on its three bad inputs | `make views`, r17 |
+| sustained demand rate | at least 0.999 per cycle | 1.0000 | bench `test=workload`, sign-off |
+| sustained check rate | at least 3.996 per cycle | 4.0000 | bench `test=workload` |
+| demand accept to first check | at most 10 cycles | 5 | bench `test=latency` |
+| bench runs, RTL and final netlist | all pass | 12 of 12 on the RTL; every gate-level run on the synthesized and final netlists (24 of 24 items) | sign-off bench and gatesim |
+| memory test on the final netlist | passes | passes (`test=mbist` in gatesim) | sign-off gatesim |
+| line and branch coverage | 90% each | 100% (828 of 828) and 100% (433 of 433), two model branches excluded with reasons | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 | sign-off mutants |
+| synthesized cells | at most 1.5 x 96,000 | 71,594 at `FILTER_ENTRIES` = 32 | sign-off size |
+| die area, outline at 53% | 25,250 to 25,970 um2 | 25,656 um2 (182.736 x 140.400 um) | sign-off goals |
+| setup at SS, every mode | no negative slack | +5.2 ps | sign-off slack |
+| hold at SS, TT and FF, every mode | no negative slack | +2.2 ps (FF) | sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, worst slew 311 ps at FF against 320 | sign-off electrical |
+| clock pin slew at TT | at most 60 ps | 75.2 ps on 13 of 11,319 pins (open) | sign-off clocks |
+| core clock skew, every register and SRAM clock pin | at most 80 ps | 70.6 ps SS, 55.9 TT, 49.6 FF | `scripts/clock_skew.py` |
+| port register skew | 5% of the clock period | 34.2 ps at SS (core), 17.9 ps (ring) | sign-off clocks |
+| utilization at floorplan | 53% | 52.9% | `scripts/check_floorplan.py` |
+| die aspect ratio | 1.3:1 | 1.3015:1 | `scripts/check_floorplan.py` |
+| flops behind clock gates | at least 95% | 99.2% (11,225 of 11,319) | `scripts/power_ratios.py` |
+| idle power / full load, standard cells at SS | at most 15% | 7.9% (estimate) | `scripts/power_ratios.py` |
+| quarter load / full load, standard cells at SS | at most 40% | 39.0% (estimate), short of the 38% that would leave two points for the estimate | `scripts/power_ratios.py` |
+| SLVT share of instances | at most 35% | 2.7% (2,257 of 83,361) | `scripts/slvt_share.py` |
+| scan shift, 16 chains, final netlist | every chain | 16 of 16 pass | `scripts/scan_shift.py` |
+| no control output unknown after reset | four-state run passes | passes, 256 checks | `tests/xprop/run_xprop.py` |
+| static IR drop at workload power | at most 2.4% per rail | 1.49% VDD, 1.57% VSS (estimate) | sign-off ir |
+| static IR drop at 1.25 times workload power | at most 3% per rail | 1.94% VDD, 2.16% VSS at SS (estimate, run r17) | `runs/handoff/ir.txt` |
+| DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off drc and lvs |
+| routing | no overflow, no violation | 0 overflow, 0 violations | flow and sign-off routing |
+| hand-off views | load, place twelve times, agree with the block | hand-off check passes, and fails on its three bad inputs | `make views` |
 
 Figures that rest on the SRAMs' typical-only views, the power ratios and the
-IR drop among them, are estimates. Every open item stands in
-`signoff/pending` with its figure and cause.
+IR drop among them, are estimates. The IR drop at 1.25 times the workload
+power is from run r17's hand-off report, which r18 did not renew.
 
 ## Hand-off views
 
@@ -91,18 +103,18 @@ describes them and the rules for placing the block.
 | hand-off check | `build/checks/handoff/views.txt` | `make handoff_check`, `make handoff_check_cases` |
 | power, IR and timing reports | `build/flow/handoff/{power,ir,timing}.txt` | `make reports` |
 
-The reports of run r17 are committed in `runs/handoff/`, and the check's
-output is `runs/handoff/views.txt`. The power and IR reports name commit
-ea7a345 and the timing report commit 06f18c2, which changed only the report
-script; the flow's inputs are the same at both.
+The power, IR and timing reports of run r17 are committed in
+`runs/handoff/`. The power and IR reports name commit ea7a345 and the
+timing report commit 06f18c2, which changed only the report script. Run
+r18 built the views and passed the hand-off check, whose output is
+`runs/handoff/views.txt`; its reports were not made.
 
 ## Release 1.0
 
-Release 1.0 is not made. The release bars admit no open item, and the
-two items of `signoff/pending` stand on run r17, so `signoff run
-signoff/integrity_scheduler.toml --release` on its database cannot pass.
-The hand-off views, their check and the reports are built and are
-described above; the tag `v1.0` waits for a run that signs off.
+Release 1.0 is not made. The release bars admit no open item, and run r18
+misses the clock pin slew, so `signoff run signoff/integrity_scheduler.toml
+--release` on its database cannot pass and was not run. The tag `v1.0`
+waits for a run from a clean checkout that signs off.
 
 ## Documents
 
@@ -134,4 +146,4 @@ are used in place.
 | `make layout_image` | the picture above, from the final DEF |
 
 `build/` holds every generated file and is not committed. `make signoff`
-took about four and a half hours on eight threads for run r16.
+took 4 h 21 min on eight threads for run r18.
