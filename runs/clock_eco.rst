@@ -211,3 +211,27 @@ Every other check passed, with setup at +5.2 ps (SS) and hold at +2.2 ps
 (FF), and so did every one of the project's own checks. The skew script
 read 70.6 ps at SS, 55.9 ps at TT and 49.6 ps at FF, against 86.5 ps, 66.0
 ps and 59.3 ps in r17, and the quarter-load ratio stayed at 39.0%.
+
+r18b: the ECO again at commit 35fa316
+-------------------------------------
+
+r18b took a copy of r18's build folder after detailed routing into a
+clean checkout of commit 35fa316. The stage hashes up to detailed routing
+matched, so ``make signoff`` started at the ECO and ran every later stage,
+the views, sign-off and the project's own checks. The clock step moved six
+drivers and resized seven, added five delay buffers, and read 70.2 ps of
+skew after routing. The ECO gate passed in every mode (setup +5.16 ps at
+SS, hold +2.07 ps at FF), and sign-off passed:
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed, 1756 s
+   PASS  slack        54 of 54 items passed, 461 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS integrity_scheduler: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The worst register clock pin slew at TT is 49.4 ps
+(``candidate_node[245]``), and the skew script reads 70.4 ps at SS,
+55.8 ps at TT and 49.5 ps at FF. r18b is a resumed run, so it shows that
+the ECO at 35fa316 closes r18's layout, and does not stand for the clean
+single pass that signs the block off.

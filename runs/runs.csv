@@ -34,3 +34,5 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "r18 routed, extracted, before the ECO",r18,7fb4edb,5_2_route,-1.9,-1.9,-5.8,0,0,,
 "r18 ECO clock step (skew 82.7 to 70.4 ps at SS) and threshold-voltage swaps",r18,7fb4edb,5_2_eco,5.2,0,-5.3,0,0,,
 "r18 ECO with 34 hold buffers, every mode passes its gate",r18,7fb4edb,5_2_eco,5.2,0,2.2,0,0,,
+"r18 final, sign-off (clock pin slew at TT open)",r18,7fb4edb,6_final,5.2,0,2.2,0,0,11110,83361
+"r18b: ECO and later stages at 35fa316 on r18's routed database, SIGNOFF PASS (resumed run)",r18b,35fa316,6_final,5.2,0,2.1,0,0,11110,83360

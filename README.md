@@ -35,11 +35,13 @@ pins and balances the extracted tree. In r18 it brought the skew from
 82.7 ps to 70.4 ps and resized seven leaf drivers, but one leaf net's
 registers lie on the far side of queue 7's SRAM from their driver, and a
 larger driver cannot speed up 73 um of wire. Commit 35fa316 moves such a driver to the middle of its
-loads. On a copy of r18's routed database it left no register clock pin
-over 50 ps at TT, with the skew at 70.2 ps. Run r18b repeats the ECO and
-every later stage at that commit on r18's routed database. Being resumed,
-it cannot sign the block off; a run from a clean checkout of commit 35fa316
-or later is the next step. `runs/clock_eco.rst` records the clock step, its
+loads. Run r18b took r18's build folder after detailed routing into a
+clean checkout of that commit and ran `make signoff` from the ECO on:
+SIGNOFF PASS, with the worst register clock pin at 49.4 ps at TT, setup
++5.2 ps, hold +2.1 ps and a skew of 70.4 ps at SS. Being resumed, r18b
+shows that the fix closes r18's layout but does not sign the block off; a
+run from a clean checkout of commit 35fa316 or later is the next step, and
+`signoff/pending` is empty for it. `runs/clock_eco.rst` records the clock step, its
 trials and r18, `runs/closure_runs.rst` the runs r14 to r17, and
 `runs/preroute_timing.rst` the setup at each stage.
 
@@ -65,7 +67,7 @@ quarter-load power record (`runs/quarter_power.rst`).
 | setup at SS, every mode | no negative slack | +5.2 ps | sign-off slack |
 | hold at SS, TT and FF, every mode | no negative slack | +2.2 ps (FF) | sign-off slack |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner, worst slew 311 ps at FF against 320 | sign-off electrical |
-| clock pin slew at TT | at most 60 ps | 75.2 ps on 13 of 11,319 pins (open) | sign-off clocks |
+| clock pin slew at TT | at most 60 ps | 75.2 ps on 13 of 11,319 pins (open); 49.4 ps in the resumed run r18b at commit 35fa316 | sign-off clocks |
 | core clock skew, every register and SRAM clock pin | at most 80 ps | 70.6 ps SS, 55.9 TT, 49.6 FF | `scripts/clock_skew.py` |
 | port register skew | 5% of the clock period | 34.2 ps at SS (core), 17.9 ps (ring) | sign-off clocks |
 | utilization at floorplan | 53% | 52.9% | `scripts/check_floorplan.py` |
