@@ -231,7 +231,9 @@ SS, hold +2.07 ps at FF), and sign-off passed:
    SIGNOFF PASS integrity_scheduler: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 The worst register clock pin slew at TT is 49.4 ps
-(``candidate_node[245]``), and the skew script reads 70.4 ps at SS,
-55.8 ps at TT and 49.5 ps at FF. r18b is a resumed run, so it shows that
+(``candidate_node[245]``). Every one of the project's own checks passed:
+the skew script read 70.4 ps at SS, 55.8 ps at TT and 49.5 ps at FF, and
+the quarter-load and idle ratios 39.0% and 7.9%. ``make signoff`` took
+6,525 s from the ECO on. r18b is a resumed run, so it shows that
 the ECO at 35fa316 closes r18's layout, and does not stand for the clean
 single pass that signs the block off.

@@ -34,15 +34,16 @@ The ECO's clock step, new in this run, resizes the drivers of slow clock
 pins and balances the extracted tree. In r18 it brought the skew from
 82.7 ps to 70.4 ps and resized seven leaf drivers, but one leaf net's
 registers lie on the far side of queue 7's SRAM from their driver, and a
-larger driver cannot speed up 73 um of wire. Commit 35fa316 moves such a driver to the middle of its
-loads. Run r18b took r18's build folder after detailed routing into a
-clean checkout of that commit and ran `make signoff` from the ECO on:
-SIGNOFF PASS, with the worst register clock pin at 49.4 ps at TT, setup
-+5.2 ps, hold +2.1 ps and a skew of 70.4 ps at SS. Being resumed, r18b
-shows that the fix closes r18's layout but does not sign the block off; a
-run from a clean checkout of commit 35fa316 or later is the next step, and
-`signoff/pending` is empty for it. `runs/clock_eco.rst` records the clock step, its
-trials and r18, `runs/closure_runs.rst` the runs r14 to r17, and
+larger driver cannot speed up 73 um of wire. Commit 35fa316 moves such a
+driver to the middle of its loads. Run r18b took r18's build folder after
+detailed routing into a clean checkout of that commit and ran `make
+signoff` from the ECO on: SIGNOFF PASS, and every own check passes, with
+the worst register clock pin at 49.4 ps at TT, setup +5.2 ps, hold +2.1 ps
+and a skew of 70.4 ps at SS. Being resumed, r18b shows that the fix closes
+r18's layout but does not sign the block off; a run from a clean checkout
+of commit 35fa316 or later is the next step, and `signoff/pending` is empty
+for it. `runs/clock_eco.rst` records the clock step, its trials, r18 and
+r18b, `runs/closure_runs.rst` the runs r14 to r17, and
 `runs/preroute_timing.rst` the setup at each stage.
 
 The hold repair does not repeat exactly from run to run with the same
