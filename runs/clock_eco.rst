@@ -237,3 +237,8 @@ the quarter-load and idle ratios 39.0% and 7.9%. ``make signoff`` took
 6,525 s from the ECO on. r18b is a resumed run, so it shows that
 the ECO at 35fa316 closes r18's layout, and does not stand for the clean
 single pass that signs the block off.
+
+``signoff run signoff/integrity_scheduler.toml --release`` on r18b's
+database also gave SIGNOFF PASS (29 checks passed, 1,557 s), so the release
+bars hold no further check for this layout. It is not the release run,
+which must read the database of a clean run.
