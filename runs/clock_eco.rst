@@ -239,6 +239,6 @@ the ECO at 35fa316 closes r18's layout, and does not stand for the clean
 single pass that signs the block off.
 
 ``signoff run signoff/integrity_scheduler.toml --release`` on r18b's
-database also gave SIGNOFF PASS (29 checks passed, 1,557 s), so the release
+database also gave SIGNOFF PASS (29 checks passed), so the release
 bars hold no further check for this layout. It is not the release run,
 which must read the database of a clean run.
