@@ -323,7 +323,18 @@ before functional traffic.
 Hand-off check
 --------------
 
-``make handoff_check`` reads the views as the chip level will. It loads the
+``make handoff_check`` reads the views as the chip level will. It first
+holds the LEF against the GDS, read with KLayout through the flow's layer
+map: the outline holds the die, every pin shape lies on metal of its layer
+and on its own net (a signal pin holds the layout's label of that pin and
+no other, and a supply pin's strap joins its rail's label through the
+supply layers), and every metal shape of M1 to M9 lies under a PIN or an
+OBS of its layer. The stream-out draws a DEF pin on the pin datatype of its
+layer only, so the routed wire starts inside the pin shape, up to 60 nm
+from the die edge, and the 25 inputs that reach no cell have no drawn metal
+at all; the check counts the pin datatype as metal and prints both figures.
+The chip's wire to a pin should therefore run the full depth of the pin
+shape. It then loads the
 LEF and the nine Liberty models in OpenROAD and checks that every model has
 the LEF's signal pins. It places twelve copies in the arrangement above in a
 scratch top with ``place_macro`` and checks that they lie inside its die,
@@ -335,8 +346,15 @@ delays and without drivers and derates. The setup and hold slack of every
 input and the setup slack of every output must agree within 2 ps, the
 interpolation of the output tables between load points. The reset ports and
 the inputs that reach no cell are left out. ``make handoff_check_cases``
-runs the check on a wrong copy pitch, a shifted supply pin and a shifted
-signal pin, and fails unless each of them fails.
+runs the check on a wrong copy pitch, a shifted supply pin, a shifted
+signal pin, a LEF without its M8 obstructions and a LEF with two pins'
+names exchanged, and fails unless each of them fails with its own item.
+
+Sign-off's ``lef`` check, which holds an abstract against its layout,
+belongs to drawn layouts and cannot run here: signoff has no deck for drawn
+layouts in ASAP7 (``error run: asap7 has no deck for drawn layouts``), and
+the block's configuration has no ``lef`` check under which a pending row
+could stand. The first item of ``make handoff_check`` stands in for it.
 
 Estimates
 ---------

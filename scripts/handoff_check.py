@@ -60,6 +60,31 @@ def shift_pin(source, target, name, dx, dy):
     target.write_text(text[:match.start()] + body + text[match.end():])
 
 
+# a copy of the LEF without the obstructions of one layer, for the bad-input runs
+def drop_obstructions(source, target, layer):
+    text = source.read_text()
+    obstruction = re.search(r"^  OBS\n.*?^  END\n", text, re.M | re.S)
+    if not obstruction:
+        raise CheckError(f"{source} has no OBS")
+    body, count = re.subn(rf"^    LAYER {re.escape(layer)} ;\n(?:      RECT [^;]+;\n)+", "", obstruction.group(0),
+                          flags=re.M)
+    if not count:
+        raise CheckError(f"{source} has no obstruction on {layer}")
+    target.write_text(text[:obstruction.start()] + body + text[obstruction.end():])
+
+
+# a copy of the LEF with two pins' names exchanged, for the bad-input runs
+def swap_pins(source, target, first, second):
+    text = source.read_text()
+    for name in (first, second):
+        if not re.search(rf"^  PIN {re.escape(name)}\n", text, re.M):
+            raise CheckError(f"{source} has no pin {name}")
+    marker = "\0"
+    text = re.sub(rf"^(  (?:PIN|END) ){re.escape(first)}\n", rf"\g<1>{marker}\n", text, flags=re.M)
+    text = re.sub(rf"^(  (?:PIN|END) ){re.escape(second)}\n", rf"\g<1>{first}\n", text, flags=re.M)
+    target.write_text(text.replace(f"{marker}\n", f"{second}\n"))
+
+
 def edge_of(rect, width, height):
     x0, y0, x1, y1 = rect
     for side, touches in (("west", x0 <= 0), ("east", x1 >= width), ("south", y0 <= 0), ("north", y1 >= height)):
@@ -154,6 +179,9 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--shift-pin", nargs=3, metavar=("PIN", "DX", "DY"),
                         help="judge a copy of the LEF with this pin moved by DX, DY um")
+    parser.add_argument("--drop-obs", metavar="LAYER", help="judge a copy of the LEF without its OBS on LAYER")
+    parser.add_argument("--swap-pins", nargs=2, metavar=("PIN", "OTHER"),
+                        help="judge a copy of the LEF with the names of two pins exchanged")
     parser.add_argument("--skip-timing", action="store_true", help="leave out the models against the block")
     parser.add_argument("--out", type=Path, default=CHECKS_OUT / "handoff")
     parser.add_argument("--report", type=Path, default=CHECKS_OUT / "handoff.txt")
@@ -187,7 +215,17 @@ def main():
             lef = doctored
         else:
             say(f"basis: {lef}")
-        for name in ("TECH_LEF", "MAX_ROUTING_LAYER"):
+        if arguments.drop_obs:
+            doctored = folder / f"{design}_without_obs.lef"
+            drop_obstructions(lef, doctored, arguments.drop_obs)
+            say(f"basis changed: no obstruction on {arguments.drop_obs}")
+            lef = doctored
+        if arguments.swap_pins:
+            doctored = folder / f"{design}_swapped.lef"
+            swap_pins(lef, doctored, *arguments.swap_pins)
+            say(f"basis changed: pins {' and '.join(arguments.swap_pins)} exchanged")
+            lef = doctored
+        for name in ("TECH_LEF", "MAX_ROUTING_LAYER", "PYTHON_EXE"):
             if not os.environ.get(name):
                 raise CheckError(f"{name} is not set (run from make)")
 
@@ -229,6 +267,35 @@ def main():
             shapes = pins.get(rail, {"shapes": []})["shapes"]
             item(bool(shapes), f"{rail}: {len(shapes)} pin shapes on "
                                f"{', '.join(sorted({layer for layer, _ in shapes})) or 'no layer'}")
+
+        # the abstract against the layout that it stands for
+        gds = views / f"{design}.gds"
+        technology = arguments.odb.absolute().parent / "klayout.lyt"
+        for path in (gds, technology):
+            if not path.is_file():
+                raise CheckError(f"{path} is missing")
+        run_logged([os.environ["PYTHON_EXE"], str(ROOT / "scripts/lef_layout.py"), design, str(lef), str(gds),
+                    str(technology), str(folder / "lef_layout.json")], folder / "lef_layout.log",
+                   timeout=SESSION_TIMEOUT_S)
+        found = json.loads((folder / "lef_layout.json").read_text())
+        problems = ([] if found["outline"]["holds"] else
+                    [f"the outline {found['outline']['lef']} does not hold the die {found['outline']['layout']}"])
+        problems += found["pins"] + found["cover"]
+        item(not problems and bool(found["counts"]),
+             f"LEF true of the layout ({gds.name}): the outline holds the die, "
+             f"{sum(found['counts'].values())} pin shapes ("
+             + ", ".join(f"{count} on {layer}" for layer, count in sorted(found["counts"].items()))
+             + f") on their layer's metal and their own net, by label for signals and through the supply straps "
+               f"for VDD and VSS, and all metal of {', '.join(found['metals'])} under a PIN or OBS"
+             + (f"; {len(problems)} faults such as {'; '.join(problems[:3])}" if problems else ""))
+        if found.get("pin_datatype_only"):
+            say(f"note: {len(found['pin_datatype_only'])} signal pin shapes have no wire and lie on the pin "
+                f"datatype alone, as an input that reaches no cell does: "
+                f"{', '.join(found['pin_datatype_only'][:4])} and others")
+        if found.get("pin_only"):
+            area, whole, name, layer = found["pin_only"]
+            say(f"note: the routed wire of a connected pin starts inside the pin shape, whose rest is drawn on the "
+                f"{layer} pin datatype alone: at most {100 * area / whole:.0f}% of the shape ({name})")
 
         # arrangement of the copies
         pitch = arguments.bump_pitch

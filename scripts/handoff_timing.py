@@ -25,10 +25,14 @@ def read_listing(path):
     paths = []
     ports = defaultdict(list)
     clocks = defaultdict(list)
+    trees = defaultdict(list)
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "clock" and len(fields) == 5:
             clocks[fields[1]].append((float(fields[4]), fields[3], fields[2]))
+            continue
+        if fields[0] == "tree" and len(fields) == 6:
+            trees[fields[1]].append((float(fields[4]), float(fields[5])))
             continue
         if len(fields) != 10:
             raise CheckError(f"{path}: cannot read '{line[:80]}'")
@@ -41,7 +45,28 @@ def read_listing(path):
         else:
             _, port, direction = kind.split()
             ports[port].append(dict(entry, direction=direction))
-    return paths, ports, clocks
+    return paths, ports, clocks, trees
+
+
+# the rising edge's min_clock_tree_path and max_clock_tree_path of each clock pin of a timing model
+def model_trees(path):
+    if not path.is_file():
+        raise CheckError(f"{path} is missing (make views)")
+    trees = {}
+    for pin in re.finditer(r'pin\("?([^")]+)"?\)\s*\{(.*?)\n    \}', path.read_text(), re.S):
+        found = {}
+        for timing in re.finditer(r"timing\(\)\s*\{(.*?)\n      \}", pin.group(2), re.S):
+            kind = re.search(r"timing_type\s*:\s*(\w+)", timing.group(1))
+            rise = re.search(r'cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"\)', timing.group(1))
+            if kind and kind.group(1) in ("min_clock_tree_path", "max_clock_tree_path"):
+                if not rise:
+                    raise CheckError(f"{path}: {pin.group(1)} {kind.group(1)} has no rising value")
+                found[kind.group(1)] = float(rise.group(1))
+        if found:
+            if len(found) != 2:
+                raise CheckError(f"{path}: {pin.group(1)} has only {', '.join(found)}")
+            trees[pin.group(1)] = found
+    return trees
 
 
 def port_group(name):
@@ -103,12 +128,16 @@ def main():
         sessions = [(mode, SETUP_CORNER, "setup") for mode in MODES] + \
             [(mode, HOLD_CORNER, "hold") for mode in MODES] + \
             [("func", corner, "setup") for corner in CLOCK_CORNERS if corner not in (SETUP_CORNER, HOLD_CORNER)]
-        jobs = [("scripts/handoff_timing.tcl", out / f"timing_{mode}_{corner}.log",
+        sessions += [("func", corner, "tree") for corner in CLOCK_CORNERS]
+        def name(mode, corner, check):
+            return f"timing_{mode}_{corner}" + ("_tree" if check == "tree" else "")
+        jobs = [("scripts/handoff_timing.tcl", out / f"{name(mode, corner, check)}.log",
                  {"MODE": mode, "CORNER": corner, "TIMING_CHECK": check,
                   "TIMING_CLOCKS": "1" if mode == "func" else "0",
-                  "TIMING_OUT": str(out / f"timing_{mode}_{corner}.tsv")}) for mode, corner, check in sessions]
+                  "TIMING_OUT": str(out / f"{name(mode, corner, check)}.tsv")}) for mode, corner, check in sessions]
         run_sessions(jobs)
-        listings = {(mode, corner): read_listing(out / f"timing_{mode}_{corner}.tsv") for mode, corner, _ in sessions}
+        listings = {(mode, corner) if check != "tree" else (mode, corner, check):
+                    read_listing(out / f"{name(mode, corner, check)}.tsv") for mode, corner, check in sessions}
 
         lines = [header(folder, "scripts/handoff_timing.py"), ""]
         lines += [f"Timing of {shown(folder / '6_final.odb')} with its extracted parasitics and propagated clocks, "
@@ -120,7 +149,7 @@ def main():
             lines.append(f"Worst {check} paths at {corner}")
             rows = []
             for mode in MODES:
-                paths, _, _ = listings[mode, corner]
+                paths, _, _, _ = listings[mode, corner]
                 if not paths:
                     raise CheckError(f"no constrained path in {mode} at {corner}")
                 counts = defaultdict(int)
@@ -136,7 +165,7 @@ def main():
         lines.append("Clock insertion delay in func mode, latest rising arrival at register and SRAM clock pins")
         rows = []
         for corner in CLOCK_CORNERS:
-            _, _, clocks = listings["func", corner]
+            _, _, clocks, _ = listings["func", corner]
             if not clocks:
                 raise CheckError(f"no clock pin arrivals at {corner}")
             for clock, arrivals in sorted(clocks.items()):
@@ -154,10 +183,32 @@ def main():
         design = os.environ.get("DESIGN")
         if not design:
             raise CheckError("DESIGN is not set; run the reports through make")
+        lines.append("Clock insertion delay without derates against the func timing models' clock tree paths")
+        rows = []
+        for corner in CLOCK_CORNERS:
+            _, _, _, trees = listings["func", corner, "tree"]
+            models = model_trees(folder / "views" / f"{design}_func_{corner}.lib")
+            for clock, arrivals in sorted(trees.items()):
+                if clock not in models:
+                    raise CheckError(f"{design}_func_{corner}.lib has no clock tree path for {clock}")
+                earliest = min(early for early, _ in arrivals)
+                latest = max(late for _, late in arrivals)
+                low, high = models[clock]["min_clock_tree_path"], models[clock]["max_clock_tree_path"]
+                rows.append([corner, clock, str(len(arrivals)), f"{earliest:.1f}", f"{low:.1f}", f"{latest:.1f}",
+                             f"{high:.1f}", f"{max(abs(earliest - low), abs(latest - high)):.1f}"])
+        if not rows:
+            raise CheckError("no clock pin arrivals without derates")
+        lines += table(rows, ["corner", "clock", "pins", "earliest", "model min", "latest", "model max",
+                              "difference"])
+        lines += ["", "Layout figures are the earliest and latest arrival of the rising edge at the register and SRAM "
+                      "clock pins, timed with the hand-off constraints of func mode (no driving cells) and with the "
+                      "derates taken off, as the models are written. Model figures are the "
+                      "rising min_clock_tree_path and max_clock_tree_path of the clock pin in the hand-off Liberty "
+                      "view of func mode at each corner. The difference is the larger of the two gaps.", ""]
         setup_model = model_arcs(folder / "views" / f"{design}_func_{SETUP_CORNER}.lib", load_ff)
         hold_model = model_arcs(folder / "views" / f"{design}_func_{HOLD_CORNER}.lib", load_ff)
-        _, setup_ports, _ = listings["func", SETUP_CORNER]
-        _, hold_ports, _ = listings["func", HOLD_CORNER]
+        _, setup_ports, _, _ = listings["func", SETUP_CORNER]
+        _, hold_ports, _, _ = listings["func", HOLD_CORNER]
         design_file = json.loads((ROOT / "design.json").read_text())
         resets = {design_file["reset"]["port"]} | {entry["port"] for entry in design_file.get("more_resets", [])}
         groups = defaultdict(list)
