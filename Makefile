@@ -143,7 +143,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detail_route.sha256
 # repair on the extracted layout and incremental routing, when the routed database misses timing: the clock
 # tree balanced again, threshold-voltage swaps on the routed wires, then delay buffers for the hold misses that
 # no swap mends, with the changed nets routed again and the layout extracted anew after each routing
-$(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/extract.tcl flow/eco_clock.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_apply.py flow/eco_hold.tcl $(COMMON_TCL) $(FLOW_SDC) $(MODE_CHECK_FILES),$(CORNER_VARS) $(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS)))
+$(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/extract.tcl flow/eco_clock.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_apply.py flow/eco_hold.tcl flow/electrical.tcl $(COMMON_TCL) $(FLOW_SDC) $(MODE_CHECK_FILES),$(CORNER_VARS) $(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS)))
 $(FLOW_OUT)/5_2_eco.odb: $(FLOW_OUT)/stamps/eco.sha256
 	EXTRACT_DB=$(FLOW_OUT)/5_2_route.odb EXTRACT_SPEF=$(FLOW_OUT)/5_2_route.spef \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/logs/5_2_extract.log 2>&1

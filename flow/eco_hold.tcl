@@ -81,3 +81,7 @@ puts "after the hold buffers"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# no pin over its slew or capacitance limit at either corner
+source flow/electrical.tcl
+electrical_gate "eco hold"
