@@ -91,8 +91,8 @@ puts "eco: $hold_swaps cells back to a slower flavour for hold"
 # Slew after the swaps. A faster flavour has larger input pins, so the swaps load their drivers more, and a
 # driver near its limit can go over it (run r19: the 66 loads of one BUFx8 net at 332 ps at FF, against 320).
 # The driver of a net with a pin over its limit takes the next faster flavour of its outline, which keeps the
-# wires. A driver without one (a register, a clock gate or buffer, a cell already of the fastest flavour) gets
-# the swapped loads of its net back as they were.
+# wires. The swapped loads stay, since they carry the setup repair. What is left takes a larger driver in the
+# hold step, which routes changed cells again (in run r19 the fastest BUFx8 still read 326 ps at FF).
 source flow/electrical.tcl
 proc faster_master {name} {
   if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base flavour]} {
@@ -102,7 +102,6 @@ proc faster_master {name} {
 }
 
 set slew_swaps 0
-set slew_reverts 0
 for {set pass 0} {$pass < 10} {incr pass} {
   set nets {}
   foreach entry [electrical_violators] {
@@ -127,24 +126,14 @@ for {set pass 0} {$pass < 10} {incr pass} {
       puts "eco: [get_full_name $cell] to $master for the slew of $name"
       incr slew_swaps
       incr changes
-      continue
-    }
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set load [get_cells -of_objects $pin]
-      set load_name [get_full_name $load]
-      if {[info exists master_before($load_name)] && [get_property $load ref_name] ne $master_before($load_name)} {
-        replace_cell $load [lindex [get_lib_cells */$master_before($load_name)] 0]
-        incr slew_reverts
-        incr changes
-      }
     }
   }
   if {$changes == 0} {
     break
   }
 }
-puts "eco: $slew_swaps drivers to a faster flavour and $slew_reverts loads back to their flavour for slew"
-electrical_gate "eco swaps"
+puts "eco: $slew_swaps drivers to a faster flavour for slew"
+puts "eco: [llength [electrical_violators]] pins still over their slew or capacitance limit, for the hold step"
 
 set changed 0
 foreach inst [$block getInsts] {
