@@ -242,3 +242,8 @@ single pass that signs the block off.
 database also gave SIGNOFF PASS (29 checks passed), so the release
 bars hold no further check for this layout. It is not the release run,
 which must read the database of a clean run.
+
+The next clean run, r19 at commit 370a67f, is recorded in
+``runs/electrical_eco.rst``: its clock step left 69.6 ps of skew and no
+register clock pin over 50 ps at TT, and it missed the data slew limit on
+one net.

@@ -128,3 +128,8 @@ the tree, -35.6 ps and -1.4 ps at global route before and after its
 repair, and -1.9 ps routed and extracted. Its ECO's new clock step then
 delayed early branches of the tree and cost 19 ps of setup, which 134
 swaps recovered to +5.2 ps (``runs/clock_eco.rst``).
+
+r19 (commit 370a67f) equalled r18 up to the hold repair and read -35.6 ps
+and -1.25 ps at global route before and after its repair. After the ECO's
+clock step it read -22.9 ps, which 63 swaps took to +5.1 ps
+(``runs/electrical_eco.rst``).

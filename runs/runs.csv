@@ -36,3 +36,7 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "r18 ECO with 34 hold buffers, every mode passes its gate",r18,7fb4edb,5_2_eco,5.2,0,2.2,0,0,,
 "r18 final, sign-off (clock pin slew at TT open)",r18,7fb4edb,6_final,5.2,0,2.2,0,0,11110,83361
 "r18b: ECO and later stages at 35fa316 on r18's routed database, SIGNOFF PASS (resumed run)",r18b,35fa316,6_final,5.2,0,2.1,0,0,11110,83360
+"r19 at global route, after its repair (clean run)",r19,370a67f,5_1_grt,-1.3,-1.3,8.6,0,,,
+"r19 ECO clock step (skew 86.2 to 69.6 ps at SS) and threshold-voltage swaps",r19,370a67f,5_2_eco,5.1,0,-6.1,0,0,,
+"r19 ECO with 60 hold buffers, every mode passes its gate",r19,370a67f,5_2_eco,5.1,0,2.1,0,0,,
+"r19 final, sign-off (data slew at FF and SS open: 34 pins of one net at 332.2 ps)",r19,370a67f,6_final,5.1,0,2.1,0,0,11112,83375

@@ -11,7 +11,7 @@ control ring and ten SRAM macros, and is placed twelve times on the chip.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed layout of run r18 (commit 7fb4edb), drawn by
+The picture shows the routed layout of run r19 (commit 370a67f), drawn by
 `flow/layout_image.py`: the pattern-table SRAMs P0 and P1 on the west, the
 queue SRAMs Q0 to Q7 along the north and south edges, signal routing on M2
 and M3 (green), M4 and M5 (blue) and M6 and M7 (amber) over the standard-cell
@@ -20,41 +20,53 @@ is left out.
 
 ## Status
 
-The block is **not signed off**. Run r18 is the run of record: one `make
-signoff` from a clean checkout of commit 7fb4edb, every stage in a single
-pass, in 15,675 s on eight threads. During its hold stage the checkout was
-brought to commit 4ef5c48, which changes only `signoff/pending` and
-documents, so that sign-off read the emptied pending list; no stage's
-inputs changed. Sign-off gave SIGNOFF FAIL on one item: 13 clock pins over
-the 60 ps slew limit at TT, all on one leaf net of queue 7 (75.2 ps). Every
-other sign-off check and every one of the project's own checks passes,
-the core clock skew among them (70.6 ps at SS against 80 ps).
+The block is **not signed off**, and release 1.0 is not made. Run r19 is
+the run of record: one `make signoff` from a clean checkout of commit
+370a67f, every stage in a single pass with none resumed, in 15,124 s on
+eight threads. Sign-off gave SIGNOFF FAIL on one item: the data slew limit
+of 320 ps, which 34 pins break at FF (worst 332.2 ps) and 4 at SS (320.2
+ps), all loads of one 66-load net driven by a `BUFx8`. Every other sign-off
+check and every one of the project's own checks passes. The net was over
+the limit before the ECO's threshold-voltage swaps already (30 pins, -7.8
+ps at FF, after its clock step), since the slew repair at global route
+runs before the setup and hold repairs there and no later step looked at
+slew; the swaps made it worse.
 
-The ECO's clock step, new in this run, resizes the drivers of slow clock
-pins and balances the extracted tree. In r18 it brought the skew from
-82.7 ps to 70.4 ps and resized seven leaf drivers, but one leaf net's
-registers lie on the far side of queue 7's SRAM from their driver, and a
-larger driver cannot speed up 73 um of wire. Commit 35fa316 moves such a
-driver to the middle of its loads. Run r18b took r18's build folder after
-detailed routing into a clean checkout of that commit and ran `make
-signoff` from the ECO on: SIGNOFF PASS, and every own check passes, with
-the worst register clock pin at 49.4 ps at TT, setup +5.2 ps, hold +2.1 ps
-and a skew of 70.4 ps at SS. Being resumed, r18b shows that the fix closes
-r18's layout but does not sign the block off; a run from a clean checkout
-of commit 35fa316 or later is the next step, and `signoff/pending` is empty
-for it. `runs/clock_eco.rst` records the clock step, its trials, r18 and
-r18b, `runs/closure_runs.rst` the runs r14 to r17, and
-`runs/preroute_timing.rst` the setup at each stage.
+Commits 22e4dd0 and 9074bfe add a slew step to the ECO: a net over its
+limit gets a faster flavour of its driver, then a larger buffer, and the
+ECO stage now fails on any pin over a slew or capacitance limit; its gate,
+run on r19's ECO database, failed on the 34 pins. Run r19b takes r19's flow folder into a clean
+checkout of 9074bfe and runs `make signoff` from the ECO on; being resumed,
+it cannot sign the block off. `runs/electrical_eco.rst` records r19, the
+cause, the fix and r19b; `runs/clock_eco.rst` the runs r18 and r18b before
+it, and `runs/closure_runs.rst` and `runs/preroute_timing.rst` the runs
+that led there.
 
-The hold repair does not repeat exactly from run to run with the same
-inputs (r18 read -8.86 ps of setup where r16 read -9.01 ps), so a new run
-reproduces the figures below closely but not to the last digit.
+What else stays open:
+
+- The quarter-load ratio is 39.0%, under the 40% limit but over the 38%
+  working figure that would leave two points of margin for the estimate.
+- Sign-off's `lef` check cannot judge the block's abstract: it belongs to
+  drawn layouts, and signoff has no deck for them in ASAP7 (`error run:
+  asap7 has no deck for drawn layouts`). The block's configuration has no
+  `lef` check, so no pending row can hold it (`signoff/pending:
+  integrity_scheduler:lef must name one check of this configuration`).
+  The hand-off check's first item, which holds the LEF against the GDS,
+  stands in for it (see Hand-off views).
+- The repairs do not repeat exactly with the same inputs: r19's stages up
+  to the hold repair equal r18's, but its repair at global route read
+  -1.25 ps where r18's read -1.36 ps, and every later figure differs a
+  little. A new `make signoff` reproduces the figures below closely, not to
+  the last digit.
+
+`signoff/pending` is empty: the slew miss has its fix at commit 9074bfe,
+which a clean run has still to confirm.
 
 The RTL is frozen at commit 9e64f45, with one change since, the
 quarter-load clock gating of commit e0ce3cb, whose reason is the
 quarter-load power record (`runs/quarter_power.rst`).
 
-| target | limit | measured in r18 | source |
+| target | limit | measured in r19 | source |
 |---|---|---|---|
 | sustained demand rate | at least 0.999 per cycle | 1.0000 | bench `test=workload`, sign-off |
 | sustained check rate | at least 3.996 per cycle | 4.0000 | bench `test=workload` |
@@ -65,29 +77,28 @@ quarter-load power record (`runs/quarter_power.rst`).
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 | sign-off mutants |
 | synthesized cells | at most 1.5 x 96,000 | 71,594 at `FILTER_ENTRIES` = 32 | sign-off size |
 | die area, outline at 53% | 25,250 to 25,970 um2 | 25,656 um2 (182.736 x 140.400 um) | sign-off goals |
-| setup at SS, every mode | no negative slack | +5.2 ps | sign-off slack |
-| hold at SS, TT and FF, every mode | no negative slack | +2.2 ps (FF) | sign-off slack |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, worst slew 311 ps at FF against 320 | sign-off electrical |
-| clock pin slew at TT | at most 60 ps | 75.2 ps on 13 of 11,319 pins (open); 49.4 ps in the resumed run r18b at commit 35fa316 | sign-off clocks |
-| core clock skew, every register and SRAM clock pin | at most 80 ps | 70.6 ps SS, 55.9 TT, 49.6 FF | `scripts/clock_skew.py` |
-| port register skew | 5% of the clock period | 34.2 ps at SS (core), 17.9 ps (ring) | sign-off clocks |
+| setup at SS, every mode | no negative slack | +5.05 ps | sign-off slack |
+| hold at SS, TT and FF, every mode | no negative slack | +2.06 ps (FF) | sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | **open**: slew 332.2 ps on 34 pins at FF and 320.2 ps on 4 at SS, against 320; capacitance met | sign-off electrical |
+| clock pin slew at TT | at most 60 ps | 48.6 ps | sign-off clocks |
+| core clock skew, every register and SRAM clock pin | at most 80 ps | 69.6 ps SS, 57.4 TT, 53.4 FF | `scripts/clock_skew.py` |
+| port register skew | 5% of the clock period | 25.3 ps at SS (core), 18.2 ps (ring) | sign-off clocks |
 | utilization at floorplan | 53% | 52.9% | `scripts/check_floorplan.py` |
 | die aspect ratio | 1.3:1 | 1.3015:1 | `scripts/check_floorplan.py` |
 | flops behind clock gates | at least 95% | 99.2% (11,225 of 11,319) | `scripts/power_ratios.py` |
-| idle power / full load, standard cells at SS | at most 15% | 7.9% (estimate) | `scripts/power_ratios.py` |
+| idle power / full load, standard cells at SS | at most 15% | 8.0% (estimate) | `scripts/power_ratios.py` |
 | quarter load / full load, standard cells at SS | at most 40% | 39.0% (estimate), short of the 38% that would leave two points for the estimate | `scripts/power_ratios.py` |
-| SLVT share of instances | at most 35% | 2.7% (2,257 of 83,361) | `scripts/slvt_share.py` |
+| SLVT share of instances | at most 35% | 2.7% (2,243 of 83,375) | `scripts/slvt_share.py` |
 | scan shift, 16 chains, final netlist | every chain | 16 of 16 pass | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state run passes | passes, 256 checks | `tests/xprop/run_xprop.py` |
 | static IR drop at workload power | at most 2.4% per rail | 1.49% VDD, 1.57% VSS (estimate) | sign-off ir |
-| static IR drop at 1.25 times workload power | at most 3% per rail | 1.94% VDD, 2.16% VSS at SS (estimate, run r17) | `runs/handoff/ir.txt` |
+| static IR drop at 1.25 times workload power | at most 3% per rail | 1.94% VDD, 2.16% VSS at SS (estimate) | `make reports`, `runs/handoff/ir.txt` |
 | DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off drc and lvs |
 | routing | no overflow, no violation | 0 overflow, 0 violations | flow and sign-off routing |
-| hand-off views | load, place twelve times, agree with the block | hand-off check passes, and fails on its three bad inputs | `make views` |
+| hand-off views | load, place twelve times, agree with the block | hand-off check passes, and fails on each of its five bad inputs | `make views` |
 
 Figures that rest on the SRAMs' typical-only views, the power ratios and the
-IR drop among them, are estimates. The IR drop at 1.25 times the workload
-power is from run r17's hand-off report, which r18 did not renew.
+IR drop among them, are estimates.
 
 ## Hand-off views
 
@@ -106,18 +117,29 @@ describes them and the rules for placing the block.
 | hand-off check | `build/checks/handoff/views.txt` | `make handoff_check`, `make handoff_check_cases` |
 | power, IR and timing reports | `build/flow/handoff/{power,ir,timing}.txt` | `make reports` |
 
-The power, IR and timing reports of run r17 are committed in
-`runs/handoff/`. The power and IR reports name commit ea7a345 and the
-timing report commit 06f18c2, which changed only the report script. Run
-r18 built the views and passed the hand-off check, whose output is
-`runs/handoff/views.txt`; its reports were not made.
+The hand-off check first holds the LEF against the GDS: the outline holds
+the die, every pin shape lies on metal of its layer and on its own net, and
+all metal of M1 to M9 lies under a PIN or an OBS. This item stands in for
+sign-off's `lef` check, which cannot run here (see Status). It then loads
+the LEF and the nine models in OpenROAD, places twelve copies at the
+integration notes' pitch over the bump grid, and sets each model's port
+timing at SS against the routed block's.
+
+`runs/handoff/` holds the check's output and the power, IR and timing
+reports of run r19. make signoff ran the check at 370a67f; after it had
+finished, r19's checkout was brought to commit 2c7cf48, which adds the
+LEF item, two bad inputs and the timing report's clock tree table and
+changes no stage, and `make handoff_check handoff_check_cases` and `make
+reports` ran there on r19's database. The views are built, not committed.
 
 ## Release 1.0
 
-Release 1.0 is not made. The release bars admit no open item, and run r18
-misses the clock pin slew, so `signoff run signoff/integrity_scheduler.toml
+Release 1.0 is not made. The release bars admit no open item, and r19
+misses the slew limit, so `signoff run signoff/integrity_scheduler.toml
 --release` on its database cannot pass and was not run. The tag `v1.0`
-waits for a run from a clean checkout that signs off.
+waits for a run from a clean checkout of commit 9074bfe or later that
+signs off; the views, the hand-off check and the reports of r19 show what
+that release will hold.
 
 ## Documents
 
@@ -149,4 +171,4 @@ are used in place.
 | `make layout_image` | the picture above, from the final DEF |
 
 `build/` holds every generated file and is not committed. `make signoff`
-took 4 h 21 min on eight threads for run r18.
+took 4 h 12 min on eight threads for run r19.
