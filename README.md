@@ -171,4 +171,8 @@ are used in place.
 | `make layout_image` | the picture above, from the final DEF |
 
 `build/` holds every generated file and is not committed. `make signoff`
-took 4 h 12 min on eight threads for run r19.
+took 4 h 12 min on eight threads for run r19. `.ci/run` passed on a clean clone of
+commit 9074bfe with an empty HOME in 911 s. The run before it, on the same
+commit, stopped in sign-off's mutant check, which could not start its
+bench script (`prlimit: failed to execute .../test=workload.sh: Text file
+busy`); nothing in the project changed between the two.
