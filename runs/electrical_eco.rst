@@ -130,6 +130,36 @@ r19b: the ECO again at commit 9074bfe
 -------------------------------------
 
 r19b took a copy of r19's flow folder into a clean clone of commit 9074bfe
-and ran ``make signoff``, which starts at the ECO, since only the ECO's
-scripts changed. Being resumed, r19b can show that the step mends r19's
-layout, and cannot sign the block off.
+and ran ``make signoff``, which started at the ECO, since only the ECO's
+scripts changed. The clock step repeated r19's (69.6 ps of skew). The swap
+step swapped 64 cells and gave ``place2980`` the SL flavour, which left 30
+pins over the limit; the hold step then took the driver through
+``BUFx10``, ``BUFx12`` and ``BUFx12f`` to ``BUFx16f``, where no pin was
+over, added 60 hold buffers and routed the changed nets:
+
+.. code-block:: text
+
+   eco hold: place2980 to BUFx16f_ASAP7_75t_SL for the slew of net2980
+   eco hold: 1 drivers resized for slew
+   eco hold: 60 delay buffers
+   worst slack max 5.05
+   worst slack min 2.06
+   eco hold: no pin over its slew or capacitance limit
+
+Sign-off passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 485 s
+   PASS  slack        54 of 54 items passed, 490 s
+   SIGNOFF PASS integrity_scheduler: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The worst data slew is 288.8 ps at FF (``_080700_/B``, a load of the same
+net) and 272.7 ps at SS, setup +5.05 ps at SS, hold +2.06 ps at FF, and the
+worst register clock pin 48.6 ps at TT. Of the project's own checks, the
+floorplan and scan rules, the scan shift through all 16 chains and the core
+clock skew (69.6 ps at SS) had passed when this record was written; the
+power ratios, SLVT share and four-state reset run were still running, and
+their results are not part of this record. Being resumed, r19b shows that the
+step mends r19's layout; it does not sign the block off, which takes a
+clean run of commit 9074bfe or later.

@@ -40,3 +40,4 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "r19 ECO clock step (skew 86.2 to 69.6 ps at SS) and threshold-voltage swaps",r19,370a67f,5_2_eco,5.1,0,-6.1,0,0,,
 "r19 ECO with 60 hold buffers, every mode passes its gate",r19,370a67f,5_2_eco,5.1,0,2.1,0,0,,
 "r19 final, sign-off (data slew at FF and SS open: 34 pins of one net at 332.2 ps)",r19,370a67f,6_final,5.1,0,2.1,0,0,11112,83375
+"r19b: ECO with the slew step and later stages at 9074bfe on r19's routed database, SIGNOFF PASS (resumed run)",r19b,9074bfe,6_final,5.1,0,2.1,0,0,11112,83375

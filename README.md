@@ -35,9 +35,13 @@ slew; the swaps made it worse.
 Commits 22e4dd0 and 9074bfe add a slew step to the ECO: a net over its
 limit gets a faster flavour of its driver, then a larger buffer, and the
 ECO stage now fails on any pin over a slew or capacitance limit; its gate,
-run on r19's ECO database, failed on the 34 pins. Run r19b takes r19's flow folder into a clean
-checkout of 9074bfe and runs `make signoff` from the ECO on; being resumed,
-it cannot sign the block off. `runs/electrical_eco.rst` records r19, the
+run on r19's ECO database, failed on the 34 pins. Run r19b took r19's
+flow folder into a clean checkout of 9074bfe and ran `make signoff` from
+the ECO on: the step took the net's driver to a `BUFx16f`, and sign-off
+gave SIGNOFF PASS, with the worst data slew at 288.8 ps at FF, setup +5.05
+ps and hold +2.06 ps. Being resumed, r19b shows that the fix mends r19's
+layout but does not sign the block off; that takes a clean run of 9074bfe
+or later. `runs/electrical_eco.rst` records r19, the
 cause, the fix and r19b; `runs/clock_eco.rst` the runs r18 and r18b before
 it, and `runs/closure_runs.rst` and `runs/preroute_timing.rst` the runs
 that led there.
