@@ -37,9 +37,9 @@ limit gets a faster flavour of its driver, then a larger buffer, and the
 ECO stage now fails on any pin over a slew or capacitance limit; its gate,
 run on r19's ECO database, failed on the 34 pins. Run r19b took r19's
 flow folder into a clean checkout of 9074bfe and ran `make signoff` from
-the ECO on: the step took the net's driver to a `BUFx16f`, and sign-off
-gave SIGNOFF PASS, with the worst data slew at 288.8 ps at FF, setup +5.05
-ps and hold +2.06 ps. Being resumed, r19b shows that the fix mends r19's
+the ECO on: the step took the net's driver to a `BUFx16f`, sign-off gave
+SIGNOFF PASS, with the worst data slew at 288.8 ps at FF, setup +5.05 ps
+and hold +2.06 ps, and every own check passed. Being resumed, r19b shows that the fix mends r19's
 layout but does not sign the block off; that takes a clean run of 9074bfe
 or later. `runs/electrical_eco.rst` records r19, the
 cause, the fix and r19b; `runs/clock_eco.rst` the runs r18 and r18b before
