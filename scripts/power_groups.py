@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from flow_settings import (CHECKS_OUT, FLOW_OUT, ROOT, SRAMS, VT_NAMES, CheckError, corner_libs,  # noqa: E402
+from flow_settings import (CHECKS_OUT, FLOW_OUT, ROOT, VT_NAMES, CheckError, corner_libs,  # noqa: E402
                            platform_dir, run_logged, sram_libs)
 
 LOADS = ["full", "quarter", "idle"]
