@@ -152,3 +152,43 @@ the next cause is logic that toggles without a transfer, such as the
 distributor's push broadcast, which the analysis above found toggling
 twice for each demand. The root buffer also cost the tree its skew and
 clock slew limits (Closure runs r14 to r17, section Sign-off of r17).
+
+Power by cell group in r20
+--------------------------
+
+``scripts/power_groups.py`` splits the power-ratio check's figures on the
+signed-off layout of run r20 (commit f2d4b51) by cell group, from the same
+window activity and extracted parasitics at SS:
+
+.. code-block:: text
+
+   group                                 cells  full mW quarter mW  idle mW leakage full mW
+   other logic                           62364    9.502      3.378    0.539           0.397
+   clock tree buffers and inverters       2648    3.031      1.351    0.304           0.061
+   flops                                 11319    3.866      1.321    0.153           0.045
+   tree builder's delay buffers            241    0.523      0.373    0.177           0.003
+   hold buffers                           6450    0.250      0.248    0.195           0.010
+   clock gates                             338    0.207      0.107    0.010           0.002
+   total                                 83370   17.379      6.777    1.378           0.519
+   quarter/full 39.0%, idle/full 7.9%
+
+   head                                  cells  full mW quarter mW  idle mW
+   port dmd_req                            239    0.058      0.077    0.078
+   port res0_data                           95    0.007      0.028    0.028
+   port res1_data                           96    0.007      0.027    0.027
+   port res3_data                           96    0.006      0.025    0.025
+   port res2_data                           80    0.006      0.024    0.024
+
+Two groups draw nearly the same power at every load, so they raise the
+quarter-load ratio most. The hold buffers behind the ``dmd_req`` and
+``resN_data`` inputs (606 cells, about four ``BUFx2`` on each bit of
+``dmd_req`` and six on each result bit)
+draw 0.18 mW at quarter load and at idle, because the bench drives new data
+on those ports in cycles without a transfer. The tree builder's 241 delay
+buffers, which balance the ungated branches against the gated ones, draw
+0.37 mW at quarter load. The ratio reaches 38% when the quarter-load power
+falls by 0.17 mW at unchanged full load, or when power common to both
+falls by 0.27 mW. The next steps are one delay cell in place of each chain
+of hold buffers on those inputs (the hold repair bars the kit's delay
+cells, ``*xp*``, today), and a tree whose gated branches need fewer delay
+buffers. Both change the flow from the tree onwards and were not run.

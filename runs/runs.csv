@@ -41,3 +41,8 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "r19 ECO with 60 hold buffers, every mode passes its gate",r19,370a67f,5_2_eco,5.1,0,2.1,0,0,,
 "r19 final, sign-off (data slew at FF and SS open: 34 pins of one net at 332.2 ps)",r19,370a67f,6_final,5.1,0,2.1,0,0,11112,83375
 "r19b: ECO with the slew step and later stages at 9074bfe on r19's routed database, SIGNOFF PASS (resumed run)",r19b,9074bfe,6_final,5.1,0,2.1,0,0,11112,83375
+"r20 at global route, after its repair (clean run)",r20,f2d4b51,5_1_grt,-1.4,-2.4,9.8,0,,,
+"r20 ECO clock step (skew 82.7 to 70.2 ps at SS) and threshold-voltage swaps (134 cells), no pin over the slew limit",r20,f2d4b51,5_2_eco,5.2,0,-5.3,0,0,,
+"r20 ECO with 33 hold buffers, every mode passes its gate",r20,f2d4b51,5_2_eco,5.2,0,2.1,0,0,,
+"r20 final, sign-off: SIGNOFF PASS from one clean make signoff, every own check passes",r20,f2d4b51,6_final,5.2,0,2.1,0,0,11110,83360
+"r20b final, a second clean make signoff of the same commit: r19's placement, the slew step mends net2980 (BUFx16f), SIGNOFF PASS, every own check passes",r20b,f2d4b51,6_final,5.1,0,2.1,0,0,11112,83375
