@@ -18,8 +18,9 @@ unchanged while it ran. It took 15,369 s and ended with exit status 0.
    SIGNOFF PASS integrity_scheduler: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 ``lock`` has nothing to compare in a clone outside the project's working
-tree, ``frozen`` has no ECO configuration to judge, and the kit has no
-antenna rules. Every one of the project's own checks passed (floorplan and
+tree, ``frozen`` has no ECO configuration to judge, the kit has no antenna
+rules, the configuration lists no committed view for ``rebuilt``, and the
+block is flat, which leaves ``levels`` nothing to compare. Every one of the project's own checks passed (floorplan and
 scan rules, scan shift, core clock skew, power ratios, SLVT share, the
 four-state reset run and the hand-off check with its five bad inputs).
 
