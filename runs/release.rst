@@ -19,8 +19,9 @@ unchanged while it ran. It took 15,369 s and ended with exit status 0.
 
 ``lock`` has nothing to compare in a clone outside the project's working
 tree, ``frozen`` has no ECO configuration to judge, the kit has no antenna
-rules, the configuration lists no committed view for ``rebuilt``, and the
-block is flat, which leaves ``levels`` nothing to compare. Every one of the project's own checks passed (floorplan and
+rules, the configuration lists no committed view for ``rebuilt``, and no
+macro is a hardened block of the project, which leaves ``levels`` nothing
+to compare. Every one of the project's own checks passed (floorplan and
 scan rules, scan shift, core clock skew, power ratios, SLVT share, the
 four-state reset run and the hand-off check with its five bad inputs).
 
