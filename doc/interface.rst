@@ -272,15 +272,55 @@ Reservation limit. A head that waits for its bank holds back every later job
 of its queue, so a long reservation fills that queue and its staging buffer,
 the demand pipeline holds and ``dmd_ready`` falls. A reservation that waited
 for the block to accept a demand would then never end. While ``dmd_ready`` is
-low, each bit of ``bank_resv`` may therefore be high at no more than 16
-rising edges of ``core_clk``, counted from the last edge at which
-``dmd_ready`` was high, and must then stay low until an edge at which
-``dmd_ready`` is high. With every bit clear the queues drain as the engines
-take checks, the pipeline moves on and ``dmd_ready`` rises. The controller
-may keep a bank reserved for a read that waits at the demand port, as long
-as it keeps to this limit. The limit is twice the depth of a staging buffer,
-which passes one job per cycle on while its queue's SRAM has room, so the
-short holds that staging causes with ready engines end well within it.
+low, the controller may therefore keep each bit of ``bank_resv`` high at no
+more than 16 rising edges of ``core_clk``, counted from the last edge at which
+``dmd_ready`` was high, and then low until an edge at which ``dmd_ready`` is
+high. The limit is twice the depth of a staging buffer, which passes one job
+per cycle on while its queue's SRAM has room, so the short holds that staging
+causes with ready engines end well within it. The controller may keep a bank
+reserved for a read that waits at the demand port, as long as it keeps to
+this limit.
+
+The block holds the limit itself. For each bit it counts the edges at which
+the bit is sampled high since the last edge at which ``dmd_ready`` was high
+(the edges need not be consecutive). The value of ``dmd_ready`` at an edge is
+the one that the controller sees at that edge. From the 17th such sample on,
+the bit is taken as clear in the registered reservation vector, so the heads
+of that bank are eligible and no stall cycle is counted for it, and
+``STATUS.reservation_override`` is set at the edge of each such sample. At the
+next edge at which ``dmd_ready`` is high every count returns to zero and the
+pin sample is honoured again. A controller that keeps the limit sees the
+same behaviour at every port and register, cycle for cycle, as with a block
+that does not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dmd_ready`` at edges
+     - bit high at edges
+     - result
+   * - high at 0, low at 1 to 16, high at 17
+     - 1 to 17
+     - honoured at every edge, no override
+   * - high at 0, low at 1 to 20
+     - 1 to 20
+     - honoured at 1 to 16, taken as clear at 17 to 20, override set at 17
+   * - high at 0, low at 1 to 40
+     - 1 to 8 and 21 to 30
+     - honoured at 1 to 8 and 21 to 28, taken as clear at 29 and 30
+
+The counts and the status bit are core-domain registers, cleared by a core
+reset and kept through a ring reset. During a core reset every count is held
+at zero, and counting starts at the first edge after it. Because the
+controller counts from an edge before the reset, the block can then honour a
+bit for longer than the limit allows the controller, never for less.
+Counting does not depend on ``CONTROL.enable`` or ``mbist_mode``. While
+``enable`` is clear, or while a memory test runs, ``dmd_ready`` is low, so a
+bit held for more than 16 edges is taken as clear and sets the status bit
+even though no demand waits. The status bit is set at that edge even while
+the ring is idle and the register file's clock is stopped, and the next
+STATUS read returns it. The core reset that must follow a memory test
+clears it.
 
 Which port a job leaves on, and which free tag it gets, is free. A port
 whose output slice holds two jobs, or whose 64 tags are all outstanding,
@@ -431,11 +471,13 @@ increment in the same cycle leave the written value.
        ``mbist_mode`` is high starts the memory test (reads as 0)
    * - 0x01
      - STATUS
-     - ro, bit 3 write 1 to clear
+     - ro, bits 3 and 14 write 1 to clear
      - 0
      - bit 0 ``enable``; bit 1 ``mbist_done``; bit 2 ``mbist_fail``
        (any SRAM); bit 3 ``protocol_error`` (sticky); bits 13:4 fail flag
-       of each SRAM (4 and 5 the pattern tables, 6 to 13 queues 0 to 7)
+       of each SRAM (4 and 5 the pattern tables, 6 to 13 queues 0 to 7);
+       bit 14 ``reservation_override`` (sticky), a reservation was taken as
+       clear under the reservation limit
    * - 0x02, 0x03
      - CTR_BASE_LO, CTR_BASE_HI
      - rw while ``enable`` is clear
@@ -497,6 +539,9 @@ increment in the same cycle leave the written value.
      - rw
      - 0
      - checks presented (transfers on the check ports)
+
+A sticky STATUS bit whose event comes at the edge of a write that clears it
+stays set.
 
 Base registers can be written only while ``enable`` is clear, and a core
 reset clears ``enable``. After a core reset software writes the four bases
