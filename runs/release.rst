@@ -139,8 +139,8 @@ write it in a run of your own``).
 
 The release run took 1,936 s. ``lock`` had nothing to compare there either,
 as in the full run. ``signoff lock`` in the project's working tree, where
-the locked limits are at hand, passed. The release commit, tagged
-``v1.0``, adds r20's records, reports, layout picture and sign-off record
+the locked limits are at hand, passed. The release commit,
+b44501e, adds r20's records, reports, layout picture and sign-off record
 to f2d4b51, with ``scripts/power_groups.py``, and changes no input of any
 stage.
 

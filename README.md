@@ -131,7 +131,7 @@ signoff` had finished. The views are built, not committed.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its flow, constraints, RTL and
+Release 1.1 is commit 39d06d7. Its flow, constraints, RTL and
 scripts for every stage are those of commit e05f831, which run r21 built
 and signed off, apart from the wording of one comment in `flow/eco.tcl`.
 The release commit adds the records, the reports and the layout picture of
@@ -142,7 +142,7 @@ r21).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its flow, constraints, RTL and
+Release 1.0 is commit b44501e. Its flow, constraints, RTL and
 scripts for every stage are those of commit f2d4b51, which run r20 built
 and signed off. The release commit adds the records, the reports and the
 layout picture of r20, the sign-off record `runs/signoff.csv` written
