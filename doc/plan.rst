@@ -223,20 +223,32 @@ merge and the stream runs at one demand per cycle.
 Check issue and tags
 --------------------
 
-Reservations. ``bank_resv`` is captured in a pin register at the west edge
-and copied at the next edge into the reservation stage beside the scheduler
-at the east edge, which gives the 32 wires a full cycle to cross the die.
-Both registers run on the ungated core clock, so the first grant after an
-idle period uses reservations sampled in the two edges before it and not
-values frozen when the scheduler's clock gate closed. A reservation sampled
-at edge n is in the reservation stage from edge n+1 and blocks the grant in
-cycle n+1, hence any job loaded into an output slice at edge n+2 or later.
-This is the rule of Interface, section Check issue.
+Reservations. ``bank_resv`` is captured at every edge in one 32-flop
+register, ``bank_resv_q``, in the scheduler. It runs on the ungated core
+clock, so the first grant after an idle period uses the reservations
+sampled at the edge before it and not values frozen when the scheduler's
+clock gate closed. Its input path has what the west budget leaves of the
+cycle, and the placer keeps the register near the west pins. A reservation
+sampled at edge n is in the register from edge n, blocks the grant made at
+edge n+1, and so blocks any job loaded into an output slice at edge n+1 or
+later. This is the rule of Interface, section Check issue.
 
 Because jobs never reorder within a queue, a reservation that outlasts the
-queue's room stops the demand port. The controller therefore keeps each
-reservation short while ``dmd_ready`` is low, as Interface, section Check
-issue, paragraph Reservation limit, states.
+queue's room stops the demand port. Release 1.1 left the reservation limit
+to the controller. From release 1.2 the block holds it, as Interface,
+section Check issue, paragraph Reservation limit, states. Each bank bit has
+a five-bit saturating count beside ``bank_resv_q``, cleared by the core
+reset and at every edge at which the ``dmd_ready`` register is high, and
+incremented at every other edge at which the bit is sampled high. The
+register then takes the pin sample with every bit cleared whose count
+already stands at 16 while ``dmd_ready`` is low. The counts and this mask
+read the ``dmd_ready`` register itself, whose value before an edge is the
+one that the controller sees at that edge, since a delayed copy would be
+one edge late and mask a legal sample. The counts have no hold enable, so
+synthesis gives them no clock gate, and they run on the free clock. The
+sticky ``STATUS.reservation_override`` is a flop on the free clock as well,
+because the register file's gated clock can be stopped when the override
+happens (``enable`` clear, queues empty, ring idle).
 
 Grant. In each cycle the grant takes up to four of the eight heads whose
 bank bit is clear in the reservation stage, starting from a rotating queue,
@@ -572,11 +584,12 @@ cycles between demands.
 
 Ungated flops. The flops on the free clock are the capture registers of
 ``dmd_valid`` and ``resN_valid``, the ``dmd_ready`` register, the
-reservation pin register and stage (64), the sixteen gate-enable
-registers, the ring node's enable register, the synchronizers, the low
-part of the time stamp and the scoreboard's error and fail event counts,
-which must clear without a gated edge. That is about 130 flops, near 1% of the estimated
-total, against the limit of 5%. Input data registers load only on
+reservation register (32), the sixteen gate-enable registers, the ring
+node's enable register, the synchronizers, the low part of the time stamp
+and the scoreboard's error and fail event counts, which must clear without
+a gated edge. On run r21's layout 94 of 11,319 flops were ungated (0.8%),
+against the limit of 5%. Release 1.2 adds the 160 flops of the reservation
+counts and the override status flop, all on the free clock. Input data registers load only on
 a transfer and so sit behind fine gates.
 
 Skew. All ``core_clk`` registers and SRAM clock pins, gated or not, are
@@ -765,7 +778,7 @@ beside the ring node. The pin script places the pins by port group.
      - three-entry head FIFOs, pointers, read-ahead control
    * - ``check_scheduler``
      - 900
-     - output slices (4 x 2 x 96), reservations (64), time stamp (32)
+     - output slices (4 x 2 x 96), reservations (32), time stamp (32)
    * - ``scoreboard``
      - 370
      - 4 x 64 outstanding bits, result capture, error and fail words
