@@ -205,3 +205,75 @@ Second review
        its bank's queue, every demand accepted and checked, ``STALL_COUNT``
        against the model). With ``+resv_forever`` the same run hangs and its
        watchdog fails it.
+
+Release 1.2 change
+------------------
+
+The change of release 1.2, in which the block holds the reservation limit
+itself, was reviewed in the same way against the released specification,
+RTL, testbench and ECO record. It also found that the plan described the
+reservation register as a pin register and a stage, while the RTL has one
+register of 32 flops. The plan now describes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - About 165 new flops on the leaf that clocks ``bank_resv_q`` make a
+       leaf of about 185 sinks, against at most 20 in the frozen tree. Its
+       slew passes 60 ps at TT and its arrival moves against the skew
+       margin. Left on the ``core_clk`` net they are clocked about 550 ps
+       early and hold into ``bank_resv_q`` fails. A count with a hold
+       enable gets 32 new clock gates from synthesis.
+     - high
+     - The counts are written without a hold enable. The ECO builds leaf
+       buffers of their own for the new flops from a free branch near the
+       west edge, matched in delay to the leaves around them, and the frozen
+       check lists them as exceptions.
+     - sign-off clocks and frozen on the ECO's layout, the core skew script
+       at every corner and the clock pin slew at TT on the ECO's layout
+   * - E2
+     - With ``dmd_ready`` high at edge 0, low at edges 1 to 16 and high at
+       edge 17, a bank held at edges 1 to 17 keeps the limit. A one-edge-late
+       copy of ``dmd_ready`` reads low at edge 17 with the count at 16,
+       masks the sample, grants the bank while it is reserved and sets the
+       status bit.
+     - high
+     - The counts and the mask read the ``dmd_ready`` register itself at
+       each edge. No delayed copy is used.
+     - ``test=reservation_hold`` (that sequence, no override), and the
+       lockstep comparison of the release and patched RTL on stimulus that
+       holds reservations to the limit
+   * - E3
+     - The core chains hold 742 to 743 flops and the floorplan and scan
+       check allows one flop of difference. 165 flops in one segment make a
+       chain of about 907.
+     - medium
+     - The new flops are spread over the 15 core chains, each group joined
+       where its chain passes nearest.
+     - floorplan and scan check and the scan shift simulation through every
+       chain on the ECO's final netlist
+   * - E4
+     - With ``CONTROL.enable`` clear, queues empty and the ring idle, the
+       register file's gated clock is stopped, and a sticky bit on that
+       clock stays 0 while the 17th sample is masked. Adding the event to
+       the wake term would change the ring's gate-enable register.
+     - medium
+     - The sticky bit is a flop on the ungated core clock.
+     - ``test=reservation_hold`` (override while ``enable`` is clear and the
+       ring idle, then a STATUS read)
+   * - E5
+     - The release's ECO clock step moves and resizes buffers (13 in r20)
+       and its slew step resized a driver to a larger outline (r20b). The
+       frozen placement item fails on any moved start cell.
+     - medium
+     - The ECO's sign-off configuration lists each start cell that a repair
+       step resizes or moves as an exception, with the step's reason, and
+       bounds their number by a goal.
+     - sign-off frozen and goals on the ECO's layout
