@@ -14,7 +14,7 @@ from flow_settings import ROOT, CheckError  # noqa: E402
 from handoff_common import flow_out, header, power_libs, run_sessions, shown, supply_volts, table  # noqa: E402
 
 CORNERS = ("SS", "TT")
-CONFIG = ROOT / "signoff" / "integrity_scheduler.toml"
+CONFIG = ROOT / "signoff" / "integrity_scheduler.common.toml"
 LIMITS = ROOT / "signoff" / "integrity_scheduler.limits.toml"
 # distinct worst places are at least this far apart, in um
 PLACE_SEPARATION = 10.0

@@ -4,6 +4,7 @@
 Usage, from the project's root:
     python3 tests/xprop/run_xprop.py                 must pass
     python3 tests/xprop/run_xprop.py --omit-reset    the same run without reset, which must fail
+    python3 tests/xprop/run_xprop.py --design eco/reservation_limit/design.json    a patched design
 """
 
 import argparse
@@ -20,9 +21,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--omit-reset", action="store_true")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "verification" / "xprop")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json")
     arguments = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / arguments.design).read_text())
     arguments.out.mkdir(parents=True, exist_ok=True)
     image = arguments.out / "xprop.vvp"
     sources = CELL_MODELS + design["files"] + ["tests/xprop/xprop_tb.sv"]
