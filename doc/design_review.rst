@@ -203,8 +203,9 @@ Second review
        it.
      - ``test=reservation_hold`` (each held read behind a burst that fills
        its bank's queue, every demand accepted and checked, ``STALL_COUNT``
-       against the model). With ``+resv_forever`` the same run hangs and its
-       watchdog fails it.
+       against the model). With ``+resv_forever`` the same run hangs on
+       release 1.1 and its watchdog fails it. Release 1.2 holds the limit
+       in the block (rows E1 to E5), and the run then passes.
 
 Release 1.2 change
 ------------------
