@@ -912,6 +912,58 @@ a clock buffer apart from the ECO's clock step. The hold stage and the ECO
 end with each mode's own constraints timed at SS, TT and FF, and fail on
 any negative slack there (the hold stage on hold alone).
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the reservation limit held by the block (Interface,
+section Check issue) as a functional ECO on release 1.1's final database.
+The release's RTL, constraints, flow scripts and settings are unchanged, so
+``make`` still builds release 1.1, and ``eco/reservation_limit/`` holds the
+RTL patch, the test and model patch and the ECO's scripts. Make applies the
+patches to a copy under ``build/eco/reservation_limit/``, synthesizes the
+patched RTL with the release's settings, and takes the database through the
+stages below, each of which writes its own database.
+
+Netlist. The changed and new registers are ``bank_resv_q``, the 160 count
+flops, the override flop and bit 14 of the register file's response
+register. Their fan-in cones are copied from the patched synthesis into a
+copy of the release's final database. A cone ends at a register output,
+which is found by the register's name (the synthesized flops and the
+release's scan flops both drive QN), at an input port, after the port's
+buffer, or at a constant, which gets a tie cell. Gates of the old cones that
+drive nothing any more are removed. The new flops are scan flops of the
+release's own master.
+
+Placement. Fill cells are removed and every unchanged cell stays where it
+is. Each new cell starts at the centroid of the placed pins that it
+connects to and is legalized with every other cell locked, which puts the
+new cells into free sites between the west pins and the scheduler.
+
+Scan. The new flops go to the 15 core chains that pass nearest to them,
+as many to each as keeps the core chains within one flop of each other, and
+each chain takes its group at the link where the group adds the least wire.
+The chain listing is written again for the ECO's database.
+
+Clock. The frozen tree's leaves drive at most 20 sinks, and the new flops
+would overload any of them. They get leaf buffers of their own, in groups
+of at most 20 by place, under branch buffers taken from the free (ungated)
+tree near the west edge. Each leaf is matched to the median arrival of the
+register clock pins around its group, so that core skew stays within 80 ps
+at every corner.
+
+Routing and repair. Only nets whose pins changed are routed again, by
+incremental global routing and detailed routing. The release's ECO steps
+then run unchanged on the extracted layout: clock balancing, threshold
+voltage swaps for setup and leakage, slew, and hold delay cells, each mode
+timed again in a fresh session at every corner. Fill, extraction, the GDS
+and the hand-off views follow, all from the ECO's database.
+
+Sign-off. The ECO's configuration includes the same locked limits, names
+the patched design, and compares the final layout with release 1.1's in
+its frozen table: pins, pin order, outline, placement and clock tree kept,
+with the removed cells, the new clock buffers and each start cell that a
+repair step moves or resizes listed as exceptions, each with its step.
+
 Targets
 -------
 
