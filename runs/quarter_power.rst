@@ -355,6 +355,6 @@ In the ECO session the worst setup slack read -2,890.89 ps after the
 leakage swaps, while the same swaps applied to the routed database and
 timed in a fresh session read +5.63 ps, which the mode gates and sign-off
 confirmed. The session's later hold and slew steps found nothing to change
-on that timing. The ECO session's worst-slack record (section of its own)
-shows the reading to be the timer's stale worst-slack summary: in the same
-session every path group's worst path met timing.
+on that timing. The record ECO session's worst-slack reading shows it to be
+the timer's stale worst-slack summary, since in the same session the worst
+path of every path group met timing.
