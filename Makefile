@@ -217,3 +217,4 @@ FORCE:
 include flow/checks.mk
 include flow/ci.mk
 include flow/reports.mk
+include eco/reservation_limit/eco.mk

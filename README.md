@@ -18,6 +18,32 @@ and M3 (green), M4 and M5 (blue) and M6 and M7 (amber) over the standard-cell
 rows, and the signal pins on the west, east and south edges. The supply mesh
 is left out.
 
+## Release 1.2, in progress
+
+Release 1.2 makes the block hold the reservation limit itself (Interface,
+section Check issue, paragraph Reservation limit): a controller that keeps
+a bank reserved past 16 samples while `dmd_ready` is low no longer hangs
+the block, the bank is taken as clear from the 17th sample, and
+`STATUS.reservation_override` (bit 14) records it. It is made as a
+functional ECO on release 1.1's final database, so release 1.1's RTL,
+constraints, flow scripts and settings are unchanged and `make` still
+builds release 1.1. `eco/reservation_limit/` holds the RTL patch, the test
+and model patch and the ECO's scripts, and
+`signoff/integrity_scheduler_reservation_limit.toml` is its sign-off
+configuration (doc/plan.rst, section Release 1.2 ECO).
+
+**Release 1.2 is not signed off.** What stands:
+
+| item | result |
+|---|---|
+| bench on the patched RTL, twelve runs | 12 of 12 pass; every run but `test=reservation_hold` gives the release's figures and log lines exactly |
+| broken limit, boundary and idle override (`test=reservation_hold`), `+resv_forever` | pass on the patched RTL; the release RTL fails both (job never presented, watchdog) |
+| lockstep comparison of release and patched RTL, every output at every edge | 3 seeds of 1,000,000 cycles pass; the threshold-15 fault is found on all three |
+| coverage and mutants on the patched RTL | 100% of lines (837) and branches (439); 28 of 30 and 19 of 20 in control |
+| patched synthesis | 161 flops more (11,480), no new clock gate (336) |
+| netlist merge on r22's final database | 1,086 cells added, 65 removed, no unchanged cell moved, core chains 753 to 754 flops, merged netlist equivalent to the patched synthesis with `scan_en` low |
+| clock, routing, repair, fill and sign-off of the ECO's layout | not finished (see What stays open) |
+
 ## Status
 
 The block is **signed off**. Run r21 is the run of record: one `make
