@@ -87,3 +87,32 @@ these, sign-off's coverage and mutant checks read 100% of 828 lines and
 433 branches, 27 of 30 mutants and 19 of 20 in control logic (commit
 bb87baf). The survivors are 6, 30 and 33, as before, and 93, which keeps
 the scoreboard's gate open and costs only power.
+
+Release 1.2 patched design
+--------------------------
+
+Sign-off's coverage and mutant checks on the patched design
+(``signoff/integrity_scheduler_reservation_limit.toml``, RTL and test
+patches applied) read 100% of 837 lines and 439 branches, and 28 of 30
+mutants and 19 of 20 in control logic, three and one of them proved
+equivalent. The survivors are 6 (``u_mbist.active_q``), 31 (queue 6's
+``bist_in_range`` stuck at 0) and 93 (``|queue_busy`` in the scoreboard's
+wake), all in release logic and of the kinds above. One mutant of the draw
+falls in the new logic (``bank[9].count_step`` stuck at 1), and
+``test=reservation_hold`` catches it. A draw with another seed, run once
+for comparison, read 25 of 30 and 17 of 20, below the bar; its two mutants
+in the new logic were caught, and its eight survivors are release logic.
+One of them, 18 (``second_valid[2]`` in the scoreboard's wake), looks
+catchable by running the lone second-entry case of ``test=errors`` on
+port 2 as well as port 1. That test was not added, so the release bench
+stays as released.
+
+Faults planted by hand in the patched RTL, each caught by
+``test=reservation_hold``: threshold 15, a one-edge-late copy of
+``dmd_ready`` for the mask, the count clear or both, the status bit on the
+gated clock, counts kept through a core reset, bit 3's write clearing bit
+14, counting only consecutive samples, and the status bit without reset.
+Not caught: a clear that wins over an override at the same edge, since at
+the ports a ring write's core edge cannot be told apart from its
+neighbours (the bench checks an override at every edge of a clearing write
+instead).
