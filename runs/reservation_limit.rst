@@ -1,0 +1,91 @@
+Release 1.2 ECO: reservation limit
+==================================
+
+Release 1.2 makes the block hold the reservation limit itself, as a
+functional ECO on release 1.1's final database (doc/plan.rst, section
+Release 1.2 ECO). This record covers the first trials. Their start
+database is run r22, a clean ``make signoff`` of release 1.1's commit
+39d06d7 on eight threads, which repeated r21's figures where both were read
+(global route after repair: +4.28 ps setup, +9.19 ps hold).
+
+RTL, bench and model
+--------------------
+
+The RTL patch touches four files (44 lines added, 2 removed): 32 five-bit
+counts and the mask at ``bank_resv_q`` in the scheduler, the override flop
+on the free core clock in the register file, and the wiring through the
+ring and the top. With the patch, the release's bench passes its twelve
+runs with the release's figures and log lines. Synthesized with the
+release's settings it gives 72,476 cells against 71,604, and 11,480 flops
+against 11,319, with the same 336 clock gates, every gate with the same
+members. Before layout, the new paths from ``bank_resv`` have 418 to 569 ps
+of slack at SS.
+
+The test patch, written from the specification by another author than the
+RTL patch, puts the new cases into ``test=reservation_hold`` (the bench
+keeps twelve runs). On the patched RTL the run passes, and on the release
+RTL it fails, as does ``+resv_forever`` on its watchdog:
+
+.. code-block:: text
+
+   hang: no demand accepted in 2000 cycles, bank 6 held for demand 160, 115 of 1288 accepted
+
+The lockstep comparison (``make eco_lockstep``) runs the release and the
+patched RTL on stimulus that keeps the limit, with about 8,500 holds at the
+limit, 94 to 113 holds of exactly 16 low edges that end at the rising edge,
+135 core resets and 380 STATUS reads a seed. Three seeds of a million
+cycles pass in 36 s. With the threshold at 15
+(``eco/reservation_limit/faults/threshold_15.patch``) every seed finds a
+mismatch within 1,700 cycles (``make eco_lockstep_fault``).
+
+Netlist merge
+-------------
+
+On r22's final database the merge removes 277,486 fill cells, adds 1,086
+cells (161 SDFHx1 flops and 925 gates) and removes 65: 54 buffers of the
+release's repair on the wires from the west input buffers to
+``bank_resv_q``, which drive nothing once the D pins move, and 11 gates of
+the old read path of STATUS bit 14. No unchanged cell moved (0 of 84,844),
+the largest displacement of a new cell is 35.5 um (median 3.7 um), and 941
+of the 1,086 new cells lie in the western quarter of the core. The core
+chains go from 742 and 743 flops to 753 and 754, and the walk from every
+``scan_in`` to its ``scan_out`` passes for all 11,480 flops. The merged
+netlist is proved equivalent to the patched synthesis with ``scan_en``
+low: the next state of all 11,480 registers, the clock enables of the
+11,319 registers with a traced clock, 1,958 SRAM pins and 495 output bits
+(ABC ``cec``). The check was seen to fail on an inverted D input.
+
+The eastern chains 8 to 14 take flops from the western cluster to keep the
+chains balanced, which adds 208 to 395 um of scan wire to each, and the
+new mask gates near the west edge now drive ``bank_resv_q`` without the
+release's repair buffers. Both are left to the repair steps.
+
+Clock and routing
+-----------------
+
+The clock step, on a merge of r22's routed database before the ECO stage,
+found 15 branches in the free tree and added 9 leaf buffers and 3 branch
+buffers. At SS on placement parasitics the register clock pins arrived
+from 568.4 to 629.9 ps before and after, the new flops inside that window
+(91.5 ps of summed miss over the leaves).
+
+The first incremental route took 2,537 s and failed:
+
+.. code-block:: text
+
+   route: 1226 nets to route, 1226 of them made again, 128 of them lose their old wires
+   route: eco_rl_net1085 has no wires
+   Error: route.tcl, 50 route: 1098 nets without wires
+
+The 1,098 nets that the merge and the clock step created had no wires
+after detailed routing. The second try stopped at once on a clock delay
+buffer that the release's tree keeps untouchable:
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance clkdelay10444
+   Error: route.tcl, 51 ODB-0370
+
+A third try was in detailed routing when this record was written. The
+repair steps, fill, extraction, GDS, views and the ECO's sign-off have not
+run, so release 1.2 has no figures of its own yet.
