@@ -42,7 +42,35 @@ configuration (doc/plan.rst, section Release 1.2 ECO).
 | coverage and mutants on the patched RTL | 100% of lines (837) and branches (439); 28 of 30 and 19 of 20 in control |
 | patched synthesis | 161 flops more (11,480), no new clock gate (336) |
 | netlist merge on r22's final database | 1,086 cells added, 65 removed, no unchanged cell moved, core chains 753 to 754 flops, merged netlist equivalent to the patched synthesis with `scan_en` low |
-| clock, routing, repair, fill and sign-off of the ECO's layout | not finished (see What stays open) |
+| clock, routing, repair, fill and sign-off of the ECO's layout | not finished (see below) |
+
+The trials ran on run r22, a clean `make signoff` of release 1.1's commit
+39d06d7, whose figures matched r21's where both were read
+(`runs/reservation_limit.rst`). What stays open for release 1.2:
+
+- The ECO's incremental routing has not yet completed: its first trial
+  left the 1,098 new nets without wires after 2,537 s of detailed routing,
+  and its second stopped on an untouchable clock delay buffer (ODB-0370).
+  The repair steps, fill, extraction, GDS, views, the ECO's sign-off and
+  the own checks on its database have therefore not run, the frozen
+  table's exceptions and the goals on the change's size are not yet set,
+  and the targets table below is still release 1.1's (run r21).
+- No clean `make signoff` of a release 1.2 commit has run, and the hand-off
+  views and reports in `runs/handoff/` are release 1.1's.
+- Sign-off's mutant check passes on the patched design with its own draw
+  (28 of 30, 19 of 20), but a draw with another seed read 25 of 30, below
+  the bar, all eight survivors in release logic (`runs/mutants.rst`).
+- A write that clears `STATUS.reservation_override` at the edge of a new
+  override must leave it set; no bench check can tell that edge apart at
+  the ports, so a fault that lets the clear win was not caught.
+- Placement does not repeat exactly: the tool's mirroring step decides one
+  tied cell either way, about one run in three, from identical inputs
+  (`runs/placement_repeat.rst`). Release 1.1's flow keeps the command, so
+  a rebuild gives one of the two placements that have been signed off.
+- The ECO stage's session prints a worst setup slack that no path has
+  (-2,890.96 ps in r22), from the timer's stale summary; its steps read
+  path and pin slacks, and every stage is judged in fresh sessions
+  (`runs/eco_session_slack.rst`).
 
 ## Status
 
@@ -68,20 +96,22 @@ What stays open:
 
 - In the ECO session of r21 the worst setup slack read -2,890.89 ps after
   the leakage swaps, while the swapped database timed in a fresh session
-  read +5.63 ps, as the mode gates and sign-off did. The session's later
-  hold and slew steps changed nothing on that reading. Its cause was not
-  found (`runs/quarter_power.rst`, section Run r21).
+  read +5.63 ps, as the mode gates and sign-off did. r22 repeated it, and
+  in the same session every path group's worst path met timing, so the
+  figure is the timer's stale summary (`runs/eco_session_slack.rst`).
 - Sign-off's `lef` check cannot judge the block's abstract: it belongs to
   drawn layouts, and signoff has no deck for them in ASAP7 (`error run:
   asap7 has no deck for drawn layouts`). The block's configuration has no
   `lef` check, so no pending row can hold it (`signoff/pending:
   integrity_scheduler:lef must name one check of this configuration`,
-  tried again with signoff 1.6d).
+  tried again with signoff 1.6d and with the installed signoff on
+  2026-12-28, whose block checks still have no `lef`).
   The hand-off check's first item, which holds the LEF against the GDS,
   stands in for it (see Hand-off views).
 - The repairs do not repeat exactly with the same inputs. r20 and r19 part
   at the detailed placement of the placement stage (26,037 cells mirrored
-  against 26,038), and every later figure differs a little. Run r20b, a
+  against 26,038), and every later figure differs a little. The cause is
+  the tool's mirroring step (`runs/placement_repeat.rst`). Run r20b, a
   second clean `make signoff` of f2d4b51, repeated r19's placement and
   figures and also gave SIGNOFF PASS with every own check passing. A new
   `make signoff` reproduces the figures below closely, not always to the
