@@ -72,3 +72,7 @@ databases with the release's own scripts. Both outcomes have been signed
 off (r19 and r20b with 26,038, r20 with 26,037). Not tried: the mirroring in
 a single-threaded session of its own, which would fix the allocation order
 only for one environment and would change the release's placement stage.
+
+The repair stage after the tree and the hold stage call the same mirroring
+step after their legalization, so they can part in the same way. Those
+stages were not repeated here.

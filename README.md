@@ -55,7 +55,9 @@ The trials ran on run r22, a clean `make signoff` of release 1.1's commit
   the own checks on its database have therefore not run, the frozen
   table's exceptions and the goals on the change's size are not yet set,
   and the targets table below is still release 1.1's (run r21).
-- No clean `make signoff` of a release 1.2 commit has run, and the hand-off
+- `make signoff` still builds and signs off release 1.1 alone; the ECO's
+  stages and its sign-off configuration join it once the ECO's layout
+  stages pass. No clean `make signoff` of a release 1.2 commit has run, and the hand-off
   views and reports in `runs/handoff/` are release 1.1's.
 - Sign-off's mutant check passes on the patched design with its own draw
   (28 of 30, 19 of 20), but a draw with another seed read 25 of 30, below
@@ -229,7 +231,7 @@ are used in place.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset run, the flow through global placement with its macro, supply, constraint and endpoint checks, sign-off's early checks on the placed database, and the floorplan and scan rules |
+| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks on release 1.1 and on the patched design, the lockstep comparison, the four-state reset run, the flow through global placement with its macro, supply, constraint and endpoint checks, sign-off's early checks on the placed database, and the floorplan and scan rules |
 | `python3 tb/run.py` | the twelve bench runs against the reference model |
 | `make place`, `make timing` | the flow through detailed placement and its timing reports per mode |
 | `make gds` | the flow to GDS, with the timing gates per mode after the hold repair and the ECO |
@@ -237,6 +239,8 @@ are used in place.
 | `make signoff` | every stage from a clean build, the views, the full sign-off run and the project's own checks |
 | `make checks` | the project's own checks on the final database: floorplan and scan rules, scan shift through every chain, core clock skew, power ratios, SLVT share and the four-state reset run |
 | `make layout_image` | the picture above, from the final DEF |
+| `make eco_src`, `make eco_lockstep`, `make eco_lockstep_fault`, `make eco_xprop` | release 1.2: the patched copy, the lockstep comparison with the release RTL and its fault, and the four-state run on the patched design |
+| `make eco_merge`, `make eco_layout`, `make eco_checks` | release 1.2's ECO stages on `build/flow/6_final.odb`, and the own checks on the ECO's database |
 
 `build/` holds every generated file and is not committed. `make signoff`
 took 5 h 5 min on eight threads for run r21, with trial runs sharing the machine (4 h 16 min for r20). `.ci/run` passed on a clean clone of
