@@ -53,3 +53,7 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "r21 at global route, after its repair (clean run of the three quarter-load changes)",r21,e05f831,5_1_grt,4.3,0,9.2,0,,,
 "r21 ECO clock step (skew 73.8 to 63.8 ps at SS), 8 setup swaps, 3,389 leakage swaps and 6 hold delay buffers, every mode passes its gate",r21,e05f831,5_2_eco,5.6,0,2.6,0,0,,
 "r21 final, sign-off: SIGNOFF PASS from one clean make signoff, every own check passes, quarter/full 37.7%",r21,e05f831,6_final,5.6,0,2.6,0,0,10994,80456
+"r22 at global route, after its repair (clean rebuild of release 1.1, the ECO's start)",r22,39d06d7,5_1_grt,4.28,0,9.19,0,,,
+"r22 ECO stage, mode gates: func setup at SS, hold at FF; the session's own summary read -2890.96",r22,39d06d7,5_2_eco,8.52,,2.69,0,,,
+"release 1.2 ECO merge on r22's final database: 1,086 cells added, 65 removed, none moved",e1,287f297,7_1_merge,,,,,,,
+"release 1.2 ECO first incremental route: 1,098 new nets left without wires",e1,287f297,7_3_route,,,,,,,
