@@ -244,8 +244,12 @@ are used in place.
 
 `build/` holds every generated file and is not committed. `make signoff`
 took 5 h 5 min on eight threads for run r21, with trial runs sharing the machine (4 h 16 min for r20). `.ci/run` passed on a clean clone of
-commit 2108ffe, whose flow is r21's, with an empty HOME in 1,012 s while
-other runs shared the machine. One earlier run, on commit
+commit 287f297, with the release 1.2 steps (the patched design's bench,
+coverage and mutants, the lockstep comparison and its fault, the four-state
+run), with an empty HOME in 2,039 s, all 8 steps passing, while run r22's
+sign-off and an ECO routing trial shared the machine. That is over the 20
+minutes aimed at; on an idle machine it has not been timed. Before the
+release 1.2 steps it passed on commit 2108ffe in 1,012 s. One earlier run, on commit
 9074bfe, stopped in sign-off's mutant check, which could not start its
 bench script (`prlimit: failed to execute .../test=workload.sh: Text file
 busy`), and passed when run again with nothing changed.
