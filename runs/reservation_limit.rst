@@ -89,3 +89,14 @@ buffer that the release's tree keeps untouchable:
 A third try was in detailed routing when this record was written. The
 repair steps, fill, extraction, GDS, views and the ECO's sign-off have not
 run, so release 1.2 has no figures of its own yet.
+
+Release 1.1 rebuilt
+-------------------
+
+r22's own sign-off of release 1.1 was still running when this record was
+written. Every check that had finished passed: size, placement, structure,
+design, grid, bench, crossings, coverage, equiv, macros, lvs, rtl, gatesim,
+power, electrical, parasitics, slack (54 of 54 items), corners, drc, ir,
+routing and mutants, and the hand-off check passed on r22's views. Its
+stages took 7,213 s for the repair after the tree, 3,115 s for hold, 1,799 s
+for global route and 2,818 s for detailed route on eight threads.
