@@ -201,11 +201,21 @@ include flow/views.mk
 early: $(FLOW_OUT)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_3_place.odb --out build/signoff_early
 
-# everything built, then every sign-off check in every mode, then the project's own checks
+# Release 1.1 built, then its sign-off in the background while the release 1.2 ECO is built on its final
+# database. The ECO's sign-off follows, then the project's own checks on both final databases. Every step
+# runs, and the target fails at the end if any of them failed.
 signoff: all
+	@mkdir -p build
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full > build/signoff_full.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco_layout eco_handoff_check eco_reports || status=1; \
+	wait $$release || status=1; \
+	tail -n 1 build/signoff_full.log; \
+	$(MAKE) --no-print-directory eco_function || status=1; \
+	$(MAKE) --no-print-directory eco_signoff > build/signoff_reservation_limit.log 2>&1 || status=1; \
+	tail -n 1 build/signoff_reservation_limit.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco_checks || status=1; \
 	exit $$status
 
 clean_flow:

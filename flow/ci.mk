@@ -22,11 +22,12 @@ ci-function:
 ci-xprop:
 	$(MAKE) --no-print-directory check-xprop CHECKS_OUT=$(CI_OUT)/checks
 
-# release 1.2: the patched copy's bench, coverage and mutants, its lockstep comparison with the release RTL
-# (seen to fail on the threshold-15 fault) and its four-state run
+# Release 1.2: the patched copy's design and bench, its lockstep comparison with the release RTL (seen to
+# fail on the threshold-15 fault) and its four-state run. Its coverage and mutants take twelve minutes, so
+# they run in the ECO's full sign-off under make signoff.
 ci-eco-function:
 	$(MAKE) --no-print-directory eco_src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/eco_function
 
 ci-eco-lockstep:
 	$(MAKE) --no-print-directory eco_lockstep eco_lockstep_fault

@@ -51,6 +51,12 @@ eco_lockstep_fault:
 eco_xprop: eco_src
 	python3 tests/xprop/run_xprop.py --design $(ECO_DESIGN) --out $(ECO_OUT)/checks/xprop
 
+eco_function: eco_lockstep eco_lockstep_fault eco_xprop
+
+# a run of its own empties its folder
+eco_signoff:
+	signoff run $(ECO_CONFIG) --out build/signoff/reservation_limit
+
 endif
 
 include $(ECO_DIR)/netlist.mk

@@ -1,7 +1,7 @@
 ifneq ($(FLOW_OUT),$(ECO_FLOW))
 
 .PHONY: eco_clock eco_route eco_route_clocks eco_repair eco_fill eco_final eco_gds eco_timing eco_clocks eco_views \
-  eco_handoff_check eco_changes eco_checks eco_layout
+  eco_handoff_check eco_reports eco_changes eco_checks eco_layout
 
 eco_clock: $(ECO_FLOW)/7_2_clock.odb
 eco_route: $(ECO_FLOW)/7_3_route.odb
@@ -145,6 +145,11 @@ eco_handoff_check: private VIEWS_OUT = $(ECO_FLOW)/views
 eco_handoff_check: $(ECO_VIEWS)
 	python3 scripts/handoff_check.py $(HANDOFF_ARGUMENTS) --out $(ECO_CHECKS_OUT)/handoff \
 	  --report $(ECO_CHECKS_OUT)/handoff.txt
+
+# release 1.2's hand-off power, IR and timing reports, by the release's rules on the ECO's database and views
+ECO_REPORTS_OUT := $(ECO_FLOW)/handoff
+eco_reports: $(ECO_VIEWS)
+	+$(MAKE) --no-print-directory reports FLOW_OUT=$(ECO_FLOW) REPORT_INPUTS= REPORTS_OUT=$(ECO_REPORTS_OUT)
 
 # cells and nets against the start, with the step that first changed each start cell
 eco_changes: $(ECO_FLOW)/6_final.odb
