@@ -322,15 +322,18 @@ foreach branch_master $sizes {
 }
 
 # For each branch group, every free branch predicts its leaves' pins from its own offered arrival and the delays
-# above, at the branch size and leaf sizes that bring them closest to their targets within the slew limit. A
-# branch other than the nearest has another wire to the leaves than the one measured, so the five best branches
-# are connected at their best sizes and measured, and the best measured one stays.
+# above, at each branch size with the leaf sizes that bring them closest to their targets within the slew limit.
+# A branch other than the nearest has another wire to the leaves than the one measured, so the five best
+# branches are connected and measured at every branch size, and the best measured one stays. Measured at its
+# predicted size alone, a far branch's small buffer broke the slew limit on that wire (run e2, BUFx4 on
+# clknet_1_0_0_core_clk_regs), and a late branch was kept instead.
 foreach trunk $trunks {
   lassign $trunk name net leaves offers
   set predictions {}
   foreach offer $offers {
     set arrival [lindex $offer 3]
     set offer_best ""
+    set per_size {}
     foreach branch_master $sizes {
       set total 0.0
       set leaf_sizes {}
@@ -347,22 +350,26 @@ foreach trunk $trunks {
         set total [expr {$total + [lindex $best 0]}]
         lappend leaf_sizes [lindex $best 1]
       }
+      lappend per_size [list $total $branch_master $leaf_sizes]
       if {$offer_best eq "" || $total < [lindex $offer_best 0]} {
         set offer_best [list $total $offer $branch_master $leaf_sizes]
       }
     }
-    lappend predictions $offer_best
+    lappend predictions [concat $offer_best [list $per_size]]
   }
   set best ""
   foreach prediction [lrange [lsort -real -index 0 $predictions] 0 4] {
-    lassign $prediction predicted offer branch_master leaf_sizes
+    set offer [lindex $prediction 1]
     connect_branch $trunk $offer
-    resize [concat [list $name] [lmap leaf $leaves {lindex $leaf 0}]] [concat [list $branch_master] $leaf_sizes]
-    set measured [miss $trunk]
-    puts [format "clock: %s on %s as %s, leaves %.1f ps from their targets in all, %.1f predicted" $name \
-      [lindex $offer 0] $branch_master $measured $predicted]
-    if {$best eq "" || $measured < [lindex $best 0]} {
-      set best [list $measured $offer $branch_master $leaf_sizes]
+    foreach size [lindex $prediction 4] {
+      lassign $size predicted branch_master leaf_sizes
+      resize [concat [list $name] [lmap leaf $leaves {lindex $leaf 0}]] [concat [list $branch_master] $leaf_sizes]
+      set measured [miss $trunk]
+      puts [format "clock: %s on %s as %s, leaves %.1f ps from their targets in all, %.1f predicted" $name \
+        [lindex $offer 0] $branch_master $measured $predicted]
+      if {$best eq "" || $measured < [lindex $best 0]} {
+        set best [list $measured $offer $branch_master $leaf_sizes]
+      }
     }
   }
   lassign $best measured offer branch_master leaf_sizes
