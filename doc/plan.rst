@@ -947,9 +947,12 @@ The chain listing is written again for the ECO's database.
 Clock. The frozen tree's leaves drive at most 20 sinks, and the new flops
 would overload any of them. They get leaf buffers of their own, in groups
 of at most 20 by place, under branch buffers taken from the free (ungated)
-tree near the west edge. Each leaf is matched to the median arrival of the
-register clock pins around its group, so that core skew stays within 80 ps
-at every corner.
+tree near the west edge. Each leaf is matched to the mean arrival of the 40
+register clock pins nearest to its group, so that core skew stays within
+80 ps at every corner. The five free branches that predict the smallest
+miss are each measured at every branch buffer size, and the best measured
+one is kept, because a far branch has a longer wire to its leaves than the
+prediction assumes.
 
 Routing and repair. Only nets whose pins changed are routed again, by
 incremental global routing and detailed routing. The release's ECO steps
