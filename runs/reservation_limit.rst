@@ -2,8 +2,8 @@ Release 1.2 ECO: reservation limit
 ==================================
 
 Release 1.2 makes the block hold the reservation limit itself, as a
-functional ECO on release 1.1's final database (doc/plan.rst, section
-Release 1.2 ECO). This record covers the first trials. Their start
+functional ECO on release 1.1's final database (Specification, section
+Release 1.2 ECO). This record covers the first trials and run e2. Their start
 database is run r22, a clean ``make signoff`` of release 1.1's commit
 39d06d7 on eight threads, which repeated r21's figures where both were read
 (global route after repair: +4.28 ps setup, +9.19 ps hold).
@@ -86,17 +86,75 @@ buffer that the release's tree keeps untouchable:
    [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance clkdelay10444
    Error: route.tcl, 51 ODB-0370
 
-A third try was in detailed routing when this record was written. The
-repair steps, fill, extraction, GDS, views and the ECO's sign-off have not
-run, so release 1.2 has no figures of its own yet.
+Each net in the list is now made again with its pins and signal type, so
+that the incremental router sees it as a new net, and the untouchable
+clock cells are released for the reconnection and held again after it. The
+third try, on the same clock database, routed every net with no violation
+in 4,313 s on four threads, 52 minutes of it in detailed routing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 violations after detailed routing
+
+On the extracted trial layout the core clock pins at SS arrived from 564.9
+to 636.1 ps (skew 71.2 ps), and each new leaf's median lay within 17 ps of
+the mean of the 40 old pins nearest to it.
+
+Run e2
+------
+
+Run e2 takes the ECO's stages from synthesis onward on r22's final
+database, at eight threads, in a build folder copied from r22. Make is
+told to take the release's final database, scan listing, global placement
+and Liberty copies as they are (``make -o``), because the release's hold
+stage and every later one hash all SDC files, and a comment in the mbist
+constraints changed after 39d06d7, so make would otherwise rebuild release
+1.1 from hold onward. Synthesis (114 s), merge (35 s) and the
+equivalence proof (182 s) gave the figures of the merge above. The clock
+step on the final database chose worse than on the trial start:
+
+.. code-block:: text
+
+   clock: clkbuf_reservation_branch_0 on clknet_1_0_0_core_clk_regs as BUFx4_ASAP7_75t_L, leaves 1034.1 ps from their targets in all, 20.0 predicted
+   clock: clkbuf_reservation_branch_0 on clknet_3_2_0_core_clk_regs as BUFx12_ASAP7_75t_L
+   clock: after, 11306 register clock pins from 568.4 to 656.7 ps at SS
+
+The step predicts each free branch from delays measured with the branch
+buffer beside the nearest branch, and then measured the five best branches
+at their predicted size alone. The early branch ``clknet_1_0_0_core_clk_regs``
+lies far from the new flops, and its predicted BUFx4 broke the slew limit on
+the longer wire, so the step kept the late branch ``clknet_3_2_0_core_clk_regs``
+for two of the three branch buffers. Six leaves then arrived 32 to 44 ps
+after their targets, and the latest pin moved from 636.2 to 656.7 ps, which
+would have taken the core skew past 80 ps. The step now measures each of
+the five best branches at every branch size. The second run of the step
+kept the early branch for all three branch buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock step, SS, placement parasitics
+     - leaves from targets, summed
+     - latest register clock pin
+   * - measured at the predicted size
+     - 225.6 ps
+     - 656.7 ps
+   * - measured at every size
+     - 31.6 ps
+     - 636.2 ps (as before the step)
+
+The step took 734 s against 438 s.
 
 Release 1.1 rebuilt
 -------------------
 
-r22's own sign-off of release 1.1 was still running when this record was
-written. Every check that had finished passed: size, placement, structure,
-design, grid, bench, crossings, coverage, equiv, macros, lvs, rtl, gatesim,
-power, electrical, parasitics, slack (54 of 54 items), corners, drc, ir,
-routing and mutants, and the hand-off check passed on r22's views. Its
-stages took 7,213 s for the repair after the tree, 3,115 s for hold, 1,799 s
-for global route and 2,818 s for detailed route on eight threads.
+r22's own sign-off of release 1.1 ended in SIGNOFF PASS (29 checks passed,
+lock, frozen, antenna, rebuilt and levels not applicable), and every own
+check passed on its database: scan shift through all 16 chains, core skew
+65.9, 49.4 and 45.8 ps at SS, TT and FF, quarter/full 37.7%, idle/full
+6.5%, gated flops 99.2%, SLVT 2.3%. The whole ``make signoff`` took
+8 h 14 min of wall time, with other runs sharing the machine. Its stages
+took 7,213 s for the repair after the tree, 3,115 s for hold, 1,799 s for
+global route and 2,818 s for detailed route on eight threads, and the
+sign-off run about one hour.

@@ -30,7 +30,7 @@ constraints, flow scripts and settings are unchanged and `make` still
 builds release 1.1. `eco/reservation_limit/` holds the RTL patch, the test
 and model patch and the ECO's scripts, and
 `signoff/integrity_scheduler_reservation_limit.toml` is its sign-off
-configuration (doc/plan.rst, section Release 1.2 ECO).
+configuration (Specification, section Release 1.2 ECO).
 
 **Release 1.2 is not signed off.** What stands:
 
@@ -42,23 +42,26 @@ configuration (doc/plan.rst, section Release 1.2 ECO).
 | coverage and mutants on the patched RTL | 100% of lines (837) and branches (439); 28 of 30 and 19 of 20 in control |
 | patched synthesis | 161 flops more (11,480), no new clock gate (336) |
 | netlist merge on r22's final database | 1,086 cells added, 65 removed, no unchanged cell moved, core chains 753 to 754 flops, merged netlist equivalent to the patched synthesis with `scan_en` low |
-| clock, routing, repair, fill and sign-off of the ECO's layout | not finished (see below) |
+| clock step on r22's final database (run e2) | 9 leaf and 3 branch buffers on the early free branch; leaves 31.6 ps from their targets summed, latest core clock pin unchanged at 636.2 ps at SS |
+| incremental routing of the changed nets (trial on r22) | 1,226 nets, 0 violations after detailed routing in 4,313 s on four threads; core skew 71.2 ps at SS on the extracted trial layout |
+| frozen layout against release 1.1 | pins, pin order, outline and ports unchanged; the 65 removed cells and 173 clock tree changes pass as listed exceptions on e2's clock database |
+| repair, fill, sign-off of the ECO's layout | not run (see below) |
 
-The trials ran on run r22, a clean `make signoff` of release 1.1's commit
-39d06d7, whose figures matched r21's where both were read
-(`runs/reservation_limit.rst`). What stays open for release 1.2:
+The trials and run e2 started from run r22, a clean `make signoff` of
+release 1.1's commit 39d06d7 that gave SIGNOFF PASS with every own check
+passing (`runs/reservation_limit.rst`). What stays open for release 1.2:
 
-- The ECO's incremental routing has not yet completed: its first trial
-  left the 1,098 new nets without wires after 2,537 s of detailed routing,
-  and its second stopped on an untouchable clock delay buffer (ODB-0370).
-  The repair steps, fill, extraction, GDS, views, the ECO's sign-off and
-  the own checks on its database have therefore not run, the frozen
-  table's exceptions and the goals on the change's size are not yet set,
-  and the targets table below is still release 1.1's (run r21).
-- `make signoff` still builds and signs off release 1.1 alone; the ECO's
-  stages and its sign-off configuration join it once the ECO's layout
-  stages pass. No clean `make signoff` of a release 1.2 commit has run, and the hand-off
-  views and reports in `runs/handoff/` are release 1.1's.
+- Run e2's routing of the ECO on release 1.1's final database, and after
+  it the repair steps, fill, extraction, GDS, views, the ECO's sign-off and
+  the own checks on its database, have not finished. The targets table
+  below is therefore still release 1.1's (run r21), the goals on the
+  change's size are not set, and the frozen exceptions do not yet hold the
+  start cells that a repair step resizes or moves.
+- `make signoff` now builds release 1.1, runs its sign-off alongside the
+  ECO's stages, and then the ECO's sign-off, the lockstep and four-state
+  runs on the patched design and the own checks on both final databases.
+  No clean `make signoff` of a release 1.2 commit has run with it, and the
+  hand-off views and reports in `runs/handoff/` are release 1.1's.
 - Sign-off's mutant check passes on the patched design with its own draw
   (28 of 30, 19 of 20), but a draw with another seed read 25 of 30, below
   the bar, all eight survivors in release logic (`runs/mutants.rst`).
@@ -231,24 +234,24 @@ are used in place.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks on release 1.1 and on the patched design, the lockstep comparison, the four-state reset run, the flow through global placement with its macro, supply, constraint and endpoint checks, sign-off's early checks on the placed database, and the floorplan and scan rules |
+| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks on release 1.1, its lock, design and bench checks on the patched design (whose coverage and mutants run in `make signoff`), the lockstep comparison, the four-state reset run, the flow through global placement with its macro, supply, constraint and endpoint checks, sign-off's early checks on the placed database, and the floorplan and scan rules |
 | `python3 tb/run.py` | the twelve bench runs against the reference model |
 | `make place`, `make timing` | the flow through detailed placement and its timing reports per mode |
 | `make gds` | the flow to GDS, with the timing gates per mode after the hold repair and the ECO |
 | `make views`, `make reports` | the hand-off views with their check, and the power, IR and timing reports |
-| `make signoff` | every stage from a clean build, the views, the full sign-off run and the project's own checks |
+| `make signoff` | release 1.1 from a clean build with its views, its full sign-off alongside the release 1.2 ECO's stages, the ECO's hand-off reports and full sign-off, the lockstep and four-state runs on the patched design, and the project's own checks on both final databases |
 | `make checks` | the project's own checks on the final database: floorplan and scan rules, scan shift through every chain, core clock skew, power ratios, SLVT share and the four-state reset run |
 | `make layout_image` | the picture above, from the final DEF |
 | `make eco_src`, `make eco_lockstep`, `make eco_lockstep_fault`, `make eco_xprop` | release 1.2: the patched copy, the lockstep comparison with the release RTL and its fault, and the four-state run on the patched design |
-| `make eco_merge`, `make eco_layout`, `make eco_checks` | release 1.2's ECO stages on `build/flow/6_final.odb`, and the own checks on the ECO's database |
+| `make eco_merge`, `make eco_layout`, `make eco_checks`, `make eco_reports`, `make eco_signoff` | release 1.2's ECO stages on `build/flow/6_final.odb`, the own checks and hand-off reports on the ECO's database, and the ECO's full sign-off |
 
 `build/` holds every generated file and is not committed. `make signoff`
 took 5 h 5 min on eight threads for run r21, with trial runs sharing the machine (4 h 16 min for r20). `.ci/run` passed on a clean clone of
-commit 287f297, with the release 1.2 steps (the patched design's bench,
-coverage and mutants, the lockstep comparison and its fault, the four-state
-run), with an empty HOME in 2,039 s, all 8 steps passing, while run r22's
-sign-off and an ECO routing trial shared the machine. That is over the 20
-minutes aimed at; on an idle machine it has not been timed. Before the
+commit ae381ee with an empty HOME in 1,227 s, all 8 steps passing, while
+run e2's ECO stages shared the machine. Since that commit CI runs the
+patched design's lock, design and bench checks, and its coverage and
+mutants (about twelve minutes) run in the ECO's full sign-off under `make
+signoff`; with them, on commit 287f297, CI took 2,039 s. Before the
 release 1.2 steps it passed on commit 2108ffe in 1,012 s. One earlier run, on commit
 9074bfe, stopped in sign-off's mutant check, which could not start its
 bench script (`prlimit: failed to execute .../test=workload.sh: Text file
