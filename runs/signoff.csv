@@ -25,3 +25,16 @@ integrity_scheduler,setup_slack_ns,0.005633
 integrity_scheduler,synth_cells,71594
 integrity_scheduler,timed_endpoints,71665
 integrity_scheduler,wire_length_um,622278
+integrity_scheduler_reservation_limit,bench_check_rate,4
+integrity_scheduler_reservation_limit,bench_demand_rate,1
+integrity_scheduler_reservation_limit,bench_first_check_cycles,5
+integrity_scheduler_reservation_limit,bench_hold_demand_rate,0.3015
+integrity_scheduler_reservation_limit,bench_hold_longest_gap_cycles,24
+integrity_scheduler_reservation_limit,bench_hold_releases,121
+integrity_scheduler_reservation_limit,bench_idle_end_ns,4575.9
+integrity_scheduler_reservation_limit,bench_idle_start_ns,1239.9
+integrity_scheduler_reservation_limit,bench_quarter_end_ns,5369.8
+integrity_scheduler_reservation_limit,bench_quarter_start_ns,921.8
+integrity_scheduler_reservation_limit,bench_stream_demand_rate,1
+integrity_scheduler_reservation_limit,bench_window_end_ns,5484.4
+integrity_scheduler_reservation_limit,bench_window_start_ns,1036.4
