@@ -51,7 +51,7 @@ $(eval $(call eco_stamp,7_3_route,$(ECO_START) $(ECO_FLOW)/7_2_clock.odb $(ECO_D
   $(ECO_DIR)/route.tcl flow/extract.tcl $(COMMON_TCL),$(COMMON_VARS) $(ROUTE_VARS)))
 $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef &: $(ECO_FLOW)/stamps/7_3_route.sha256
 	openroad -no_init -no_splash -python $(ECO_DIR)/layout_changes.py $(ECO_START) clock=$(ECO_FLOW)/7_2_clock.odb \
-	  --nets $(ECO_FLOW)/7_3_route_nets.txt > $(ECO_FLOW)/logs/7_3_changes.log 2>&1
+	  --nets $(ECO_FLOW)/7_3_route_nets.txt --added $(ECO_FLOW)/7_3_route_added.tsv > $(ECO_FLOW)/logs/7_3_changes.log 2>&1
 	$(call eco_timed,7_3_route) $(OPENROAD) $(ECO_DIR)/route.tcl > $(ECO_FLOW)/logs/7_3_route.log 2>&1
 	EXTRACT_DB=$(ECO_FLOW)/7_3_route.odb EXTRACT_SPEF=$(ECO_FLOW)/7_3_route.spef \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/logs/7_3_extract.log 2>&1

@@ -8,6 +8,50 @@ set stream [open $::env(FLOW_OUT)/7_3_route_nets.txt]
 set names [split [string trim [read $stream]] \n]
 close $stream
 
+# A new cell changes the pin access of the old cells that it abuts. In run e2 the detailed router stopped on the
+# scan input of an old flop beside a new gate (DRT-1231), on a net that the ECO had not touched. The signal nets
+# of every old cell within a site of a new one in its row are therefore routed again too.
+set stream [open $::env(FLOW_OUT)/7_3_route_added.tsv]
+set added [dict create]
+foreach line [split [string trim [read $stream]] \n] {
+  dict set added [lindex [split $line \t] 0] 1
+}
+close $stream
+set site [[lindex [$block getRows] 0] getSpacing]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set listed [dict create]
+foreach name $names {
+  dict set listed $name 1
+}
+set neighbours 0
+dict for {name unused} $added {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "route: no new cell $name"
+  }
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right other
+    if {[dict exists $added [$other getName]] || $right < [$box xMin] - $site || $left > [$box xMax] + $site} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $listed [$net getName]]} {
+        continue
+      }
+      dict set listed [$net getName] 1
+      lappend names [$net getName]
+    }
+  }
+}
+puts "route: $neighbours old cells beside new ones, [llength $names] nets in all"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
