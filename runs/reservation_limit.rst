@@ -146,6 +146,20 @@ kept the early branch for all three branch buffers:
 
 The step took 734 s against 438 s.
 
+The incremental route on e2's clock database then stopped in the third
+pass of detailed routing, after 1,903 violations in the second:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin entries\[131\]$_DFFE_PP_/SI does not have access point
+   Error: route.tcl, 67 DRT-1231
+
+The flop's scan input is on a net that the ECO does not change, but the
+new gate ``eco_rl_129284`` (AND5x1) was placed abutting the flop, which
+changes the pin access of its neighbour. The route step now also routes
+again the signal nets of every old cell within one site of a new cell in
+its row: 1,091 old cells and 2,979 nets in all, against 1,226.
+
 Release 1.1 rebuilt
 -------------------
 

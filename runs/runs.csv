@@ -60,3 +60,4 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "release 1.2 ECO merge on r22's final database, as e1: 1,086 cells added, 65 removed, none moved; equivalence proved",e2,bde0b25,7_1_merge,,,,,,,
 "release 1.2 ECO clock step, each best branch measured at its predicted size: latest core clock pin 656.7 ps at SS, stopped",e2,bde0b25,7_2_clock,,,,,,,
 "release 1.2 ECO clock step, each best branch measured at every size: leaves 31.6 ps from targets, latest pin 636.2 ps at SS",e2,d2bcdea,7_2_clock,,,,,,,
+"release 1.2 ECO incremental route of 1,226 nets: stopped in the third detailed pass, DRT-1231 on an untouched pin beside a new cell",e2,d2bcdea,7_3_route,,,,,1903,,
