@@ -400,6 +400,10 @@ foreach trunk $trunks {
     }
   }
 }
+# A leaf that takes a wider size overlaps its neighbour (run e2: clkbuf_reservation_2 and _5, found by the repair
+# stage's placement check), so the new buffers are legalized again with every other cell locked.
+place_changed $names_before {}
+estimate_parasitics -placement
 puts [format "clock: leaves %.1f ps from their targets in all" [tcl::mathop::+ {*}[lmap trunk $trunks {miss $trunk}]]]
 
 set report [open $::env(FLOW_OUT)/reports/7_2_clock_buffers.txt w]
