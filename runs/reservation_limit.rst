@@ -158,7 +158,38 @@ The flop's scan input is on a net that the ECO does not change, but the
 new gate ``eco_rl_129284`` (AND5x1) was placed abutting the flop, which
 changes the pin access of its neighbour. The route step now also routes
 again the signal nets of every old cell within one site of a new cell in
-its row: 1,091 old cells and 2,979 nets in all, against 1,226.
+its row: 1,091 old cells and 2,979 nets in all, against 1,226. With that,
+the route finished clean in 1,927 s on eight threads, 21.5 minutes of it
+in detailed routing (6,486 violations after the first pass, 0 after the
+seventh), with 654,775 um of wire:
+
+.. code-block:: text
+
+   route: 1091 old cells beside new ones, 2979 nets in all
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 violations after detailed routing
+
+The repair stage then stopped in its first step, the release's clock
+balancing on the extracted layout:
+
+.. code-block:: text
+
+   eco clock: before, clock pins from 566.3 to 646.0 ps at SS, skew 79.7
+   eco clock: pass 0, 26 delay buffers, clock pins from 570.6 to 646.0 ps
+    clkbuf_reservation_5 (BUFx12_ASAP7_75t_L) overlaps _111230_ (XOR2x2_ASAP7_75t_R)
+    hold13406 (HB4xp67_ASAP7_75t_R) overlaps clkbuf_reservation_2 (BUFx12_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The clock step tries a last size on each leaf after it has legalized the
+new buffers, and two leaves grew to BUFx12 in place. The step now
+legalizes the new buffers again after that. On the routed layout the new
+leaves arrive up to 10 ps later than the placement estimate showed (latest
+pin 646.0 ps against 636.2 ps), which leaves the core skew at 79.7 ps
+before the release's balancing, and that balancing added 26 delay buffers
+to the old tree where release 1.1 needed 6. Those buffers change the
+frozen clock tree, so they must be listed under the frozen exceptions with
+their step, or the leaf targets set early enough that the balancing has
+less to do. Both are open.
 
 Release 1.1 rebuilt
 -------------------

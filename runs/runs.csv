@@ -61,3 +61,5 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "release 1.2 ECO clock step, each best branch measured at its predicted size: latest core clock pin 656.7 ps at SS, stopped",e2,bde0b25,7_2_clock,,,,,,,
 "release 1.2 ECO clock step, each best branch measured at every size: leaves 31.6 ps from targets, latest pin 636.2 ps at SS",e2,d2bcdea,7_2_clock,,,,,,,
 "release 1.2 ECO incremental route of 1,226 nets: stopped in the third detailed pass, DRT-1231 on an untouched pin beside a new cell",e2,d2bcdea,7_3_route,,,,,1903,,
+"release 1.2 ECO incremental route of 2,979 nets, old neighbours of new cells included: 0 violations in 1,927 s",e2,898fc3e,7_3_route,,,,,0,,
+"release 1.2 ECO repair: the release's clock balancing found core skew 79.7 ps at SS, added 26 delay buffers, stopped on two overlapping leaf buffers (DPL-0033)",e2,898fc3e,7_4_repair,,,,,,,
