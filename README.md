@@ -43,7 +43,7 @@ configuration (Specification, section Release 1.2 ECO).
 | patched synthesis | 161 flops more (11,480), no new clock gate (336) |
 | netlist merge on r22's final database | 1,086 cells added, 65 removed, no unchanged cell moved, core chains 753 to 754 flops, merged netlist equivalent to the patched synthesis with `scan_en` low |
 | clock step on r22's final database (run e2) | 9 leaf and 3 branch buffers on the early free branch; leaves 31.6 ps from their targets summed, latest core clock pin unchanged at 636.2 ps at SS |
-| incremental routing of the changed nets (trial on r22) | 1,226 nets, 0 violations after detailed routing in 4,313 s on four threads; core skew 71.2 ps at SS on the extracted trial layout |
+| incremental routing on r22's final database (run e2) | 2,979 nets (the changed nets and those of the 1,091 old cells beside new ones), 0 violations after detailed routing in 1,927 s on eight threads |
 | frozen layout against release 1.1 | pins, pin order, outline and ports unchanged; the 65 removed cells and 173 clock tree changes pass as listed exceptions on e2's clock database |
 | repair, fill, sign-off of the ECO's layout | not run (see below) |
 
@@ -51,12 +51,17 @@ The trials and run e2 started from run r22, a clean `make signoff` of
 release 1.1's commit 39d06d7 that gave SIGNOFF PASS with every own check
 passing (`runs/reservation_limit.rst`). What stays open for release 1.2:
 
-- Run e2's routing of the ECO on release 1.1's final database, and after
-  it the repair steps, fill, extraction, GDS, views, the ECO's sign-off and
-  the own checks on its database, have not finished. The targets table
-  below is therefore still release 1.1's (run r21), the goals on the
-  change's size are not set, and the frozen exceptions do not yet hold the
-  start cells that a repair step resizes or moves.
+- Run e2's repair stage stopped in its first step on two new leaf buffers
+  that the clock step had resized after legalizing them (fixed in the
+  clock step, not yet rerun through repair). On the routed layout the new
+  leaves arrive up to 10 ps later than estimated, the core skew read
+  79.7 ps at SS before the release's clock balancing, and that balancing
+  added 26 delay buffers to the old tree. The repair steps, fill,
+  extraction, GDS, views, the ECO's sign-off and the own checks on its
+  database have therefore not run. The targets table below is still
+  release 1.1's (run r21), the goals on the change's size are not set, and
+  the frozen exceptions hold only the merge's and the clock step's
+  changes.
 - `make signoff` now builds release 1.1, runs its sign-off alongside the
   ECO's stages, and then the ECO's sign-off, the lockstep and four-state
   runs on the patched design and the own checks on both final databases.
