@@ -1,9 +1,10 @@
 ifneq ($(FLOW_OUT),$(ECO_FLOW))
 
-.PHONY: eco_clock eco_route eco_route_clocks eco_repair eco_fill eco_final eco_gds eco_timing eco_clocks eco_views \
+.PHONY: eco_clock eco_buffer eco_route eco_route_clocks eco_repair eco_fill eco_final eco_gds eco_timing eco_clocks eco_views \
   eco_handoff_check eco_reports eco_changes eco_checks eco_layout
 
 eco_clock: $(ECO_FLOW)/7_2_clock.odb
+eco_buffer: $(ECO_FLOW)/7_2_buffer.odb
 eco_route: $(ECO_FLOW)/7_3_route.odb
 eco_repair: $(ECO_FLOW)/7_4_repair.odb
 eco_fill: $(ECO_FLOW)/7_5_fill.odb
@@ -21,12 +22,12 @@ ECO_FINAL_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_F
 ECO_CLOCK_REPORTS := $(foreach corner,$(CORNERS),$(ECO_FLOW)/reports/6_final_clocks_$(corner).txt \
   $(ECO_FLOW)/reports/6_final_new_clocks_$(corner).txt)
 ECO_VIEWS := $(patsubst $(VIEWS_OUT)/%,$(ECO_FLOW)/views/%,$(VIEWS))
-ECO_STAMPS := $(foreach stage,7_2_clock 7_3_route 7_3_route_clocks 7_4_repair 7_5_fill 6_final 6_final_gds \
+ECO_STAMPS := $(foreach stage,7_2_clock 7_2_buffer 7_3_route 7_3_route_clocks 7_4_repair 7_5_fill 6_final 6_final_gds \
   6_final_timing 6_final_clocks 6_final_views,$(ECO_FLOW)/stamps/$(stage).sha256)
 
 # The release's scripts read and write the release's stage names under FLOW_OUT, and the lib copies follow it.
 # Every rule here runs them with FLOW_OUT at the ECO's folder, where those names stand for the ECO's stages.
-$(ECO_STAMPS) $(ECO_FLOW)/7_2_clock.odb $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(ECO_ROUTE_CLOCK_REPORTS) \
+$(ECO_STAMPS) $(ECO_FLOW)/7_2_clock.odb $(ECO_FLOW)/7_2_buffer.odb $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(ECO_ROUTE_CLOCK_REPORTS) \
   $(ECO_FLOW)/7_4_repair.odb $(ECO_FLOW)/7_5_fill.odb $(ECO_FINAL_FILES) $(ECO_FLOW)/6_final.gds $(ECO_FINAL_REPORTS) \
   $(ECO_CLOCK_REPORTS) $(ECO_VIEWS) eco_handoff_check: private FLOW_OUT = $(ECO_FLOW)
 
@@ -46,12 +47,20 @@ $(eval $(call eco_stamp,7_2_clock,$(ECO_FLOW)/7_1_merge.odb $(ECO_FLOW)/7_1_new_
 $(ECO_FLOW)/7_2_clock.odb: $(ECO_FLOW)/stamps/7_2_clock.sha256
 	$(call eco_timed,7_2_clock) $(OPENROAD) $(ECO_DIR)/clock.tcl > $(ECO_FLOW)/logs/7_2_clock.log 2>&1
 
+# slew, load and setup repair of the new logic on the placement estimate: buffers on the new and changed nets,
+# sizes of the new cells, the old cells kept
+$(eval $(call eco_stamp,7_2_buffer,$(ECO_FLOW)/7_2_clock.odb $(ECO_FLOW)/7_1_new_flops.txt \
+  $(ECO_FLOW)/7_1_changed_nets.txt $(ECO_DIR)/buffer.tcl flow/eco_route.tcl $(COMMON_TCL) $(FLOW_SDC) $(ECO_SEQ_LIBS),\
+  $(COMMON_VARS) DONT_USE_CELLS SLEW_MARGIN SETUP_MARGIN))
+$(ECO_FLOW)/7_2_buffer.odb: $(ECO_FLOW)/stamps/7_2_buffer.sha256
+	$(call eco_timed,7_2_buffer) $(OPENROAD) $(ECO_DIR)/buffer.tcl > $(ECO_FLOW)/logs/7_2_buffer.log 2>&1
+
 # the nets whose pins changed since the start, routed again, then extracted
-$(eval $(call eco_stamp,7_3_route,$(ECO_START) $(ECO_FLOW)/7_2_clock.odb $(ECO_DIR)/layout_changes.py \
+$(eval $(call eco_stamp,7_3_route,$(ECO_START) $(ECO_FLOW)/7_2_buffer.odb $(ECO_DIR)/layout_changes.py \
   $(ECO_DIR)/route.tcl flow/extract.tcl $(COMMON_TCL),$(COMMON_VARS) $(ROUTE_VARS)))
 $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef &: $(ECO_FLOW)/stamps/7_3_route.sha256
 	openroad -no_init -no_splash -python $(ECO_DIR)/layout_changes.py $(ECO_START) clock=$(ECO_FLOW)/7_2_clock.odb \
-	  --nets $(ECO_FLOW)/7_3_route_nets.txt --added $(ECO_FLOW)/7_3_route_added.tsv > $(ECO_FLOW)/logs/7_3_changes.log 2>&1
+	  buffer=$(ECO_FLOW)/7_2_buffer.odb --nets $(ECO_FLOW)/7_3_route_nets.txt --added $(ECO_FLOW)/7_3_route_added.tsv > $(ECO_FLOW)/logs/7_3_changes.log 2>&1
 	$(call eco_timed,7_3_route) $(OPENROAD) $(ECO_DIR)/route.tcl > $(ECO_FLOW)/logs/7_3_route.log 2>&1
 	EXTRACT_DB=$(ECO_FLOW)/7_3_route.odb EXTRACT_SPEF=$(ECO_FLOW)/7_3_route.spef \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/logs/7_3_extract.log 2>&1
@@ -154,7 +163,7 @@ eco_reports: $(ECO_VIEWS)
 # cells and nets against the start, with the step that first changed each start cell
 eco_changes: $(ECO_FLOW)/6_final.odb
 	openroad -no_init -no_splash -python $(ECO_DIR)/layout_changes.py $(ECO_START) \
-	  merge=$(ECO_FLOW)/7_1_merge.odb clock=$(ECO_FLOW)/7_2_clock.odb route=$(ECO_FLOW)/7_3_route.odb \
+	  merge=$(ECO_FLOW)/7_1_merge.odb clock=$(ECO_FLOW)/7_2_clock.odb buffer=$(ECO_FLOW)/7_2_buffer.odb route=$(ECO_FLOW)/7_3_route.odb \
 	  eco_clock=$(ECO_FLOW)/5_2_clock.odb eco_swaps=$(ECO_FLOW)/5_2_swaps.odb eco_hold=$(ECO_FLOW)/7_4_repair.odb \
 	  final=$(ECO_FLOW)/6_final.odb --cells $(ECO_FLOW)/reports/changed_cells.tsv --added $(ECO_FLOW)/reports/added_cells.tsv \
 	  --report $(ECO_FLOW)/reports/changes.txt

@@ -1,6 +1,6 @@
 set libraries REPAIR_LIBS
 source flow/open.tcl
-read_db $::env(FLOW_OUT)/7_2_clock.odb
+read_db $::env(FLOW_OUT)/7_2_buffer.odb
 
 set block [ord::get_db_block]
 file delete -force $::env(FLOW_OUT)/reports/7_3_route_drc.rpt
