@@ -10,6 +10,13 @@ source flow/eco_route.tcl
 # on one), with slews past 500 ps. After routing and the release's clock step, 1,152 endpoints failed setup
 # at SS, down to -422 ps, most of them old paths through the loaded flop outputs, which the release's ECO step,
 # threshold-voltage swaps alone, could only bring to -94 ps.
+#
+# On the first routed layout after this step, the new nets carried 1.6 to 2.1 times the wire capacitance that the
+# release's estimate gave them (0.19 fF/um, the platform's figure plus 10%), from detours through the used
+# western rows and coupling to the wires around them: the worst new path lost 181 ps from the estimate to the
+# extraction (33.6 to -147.2 ps, bank_resv[16] to reservation_override_q). The step therefore estimates every
+# signal wire at twice the platform's capacitance and repairs setup to the placement stage's margin.
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {2.0 * 1.73323E-01}]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -85,10 +92,10 @@ proc report_state {label} {
 report_state "before"
 report_checks -path_delay max -group_path_count 5 -format end
 
-# the release's settings: the slew margin of the placement stage and the setup margin of the repair stage
+# the release's slew margin and the placement stage's setup margin
 repair_design -slew_margin $::env(SLEW_MARGIN)
 report_state "after slew and load repair"
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal
 report_state "after setup repair"
 

@@ -51,7 +51,7 @@ $(ECO_FLOW)/7_2_clock.odb: $(ECO_FLOW)/stamps/7_2_clock.sha256
 # sizes of the new cells, the old cells kept
 $(eval $(call eco_stamp,7_2_buffer,$(ECO_FLOW)/7_2_clock.odb $(ECO_FLOW)/7_1_new_flops.txt \
   $(ECO_FLOW)/7_1_changed_nets.txt $(ECO_DIR)/buffer.tcl flow/eco_route.tcl $(COMMON_TCL) $(FLOW_SDC) $(ECO_SEQ_LIBS),\
-  $(COMMON_VARS) DONT_USE_CELLS SLEW_MARGIN SETUP_MARGIN))
+  $(COMMON_VARS) DONT_USE_CELLS SLEW_MARGIN PLACE_SETUP_MARGIN))
 $(ECO_FLOW)/7_2_buffer.odb: $(ECO_FLOW)/stamps/7_2_buffer.sha256
 	$(call eco_timed,7_2_buffer) $(OPENROAD) $(ECO_DIR)/buffer.tcl > $(ECO_FLOW)/logs/7_2_buffer.log 2>&1
 
