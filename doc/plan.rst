@@ -954,6 +954,18 @@ miss are each measured at every branch buffer size, and the best measured
 one is kept, because a far branch has a longer wire to its leaves than the
 prediction assumes.
 
+Buffering. Synthesis sized the new logic for short wires, but its cells
+span the western half of the core, and the scan joins of the eastern
+chains hang up to 400 um of wire on the outputs of old flops. Before
+routing, the release's slew and load repair and its setup repair run on the
+placement estimate, with signal wires at twice the platform's capacitance
+(routed ECO nets carried 1.6 to 2.1 times the release's estimate) and the
+placement stage's setup margin of 50 ps, on the new and changed nets and
+the new cells only: old cells keep their size and place, old nets that
+the merge left alone keep their wires, and the clock cells stay as the
+clock step left them. The buffers that the repair inserts are legalized
+into free sites with every old cell locked.
+
 Routing and repair. Only nets whose pins changed are routed again, by
 incremental global routing and detailed routing. The release's ECO steps
 then run unchanged on the extracted layout: clock balancing, threshold

@@ -182,14 +182,124 @@ balancing on the extracted layout:
 
 The clock step tries a last size on each leaf after it has legalized the
 new buffers, and two leaves grew to BUFx12 in place. The step now
-legalizes the new buffers again after that. On the routed layout the new
-leaves arrive up to 10 ps later than the placement estimate showed (latest
-pin 646.0 ps against 636.2 ps), which leaves the core skew at 79.7 ps
-before the release's balancing, and that balancing added 26 delay buffers
-to the old tree where release 1.1 needed 6. Those buffers change the
-frozen clock tree, so they must be listed under the frozen exceptions with
-their step, or the leaf targets set early enough that the balancing has
-less to do. Both are open.
+legalizes the new buffers again after that.
+
+Why the routed tree was late
+----------------------------
+
+The core clock pins of that first routed layout were compared, pin by pin,
+with release 1.1's final database (r22), both timed at SS from their own
+extraction without derates. The median pin arrived 6.5 ps later, but the
+leaves of three gated subtrees (the prefetcher's write-back gate
+``_068575_`` and the gates ``_068287_`` and ``_068281_``) arrived 33 to
+43 ps later. The new leaves themselves sat beside them, at the top (646.0
+ps), so the new leaves were matched to their neighbours as intended; the
+neighbours had moved. No wire of those clock nets had changed: the
+prefetcher's leaf net ``clknet_leaf_2_u_prefetcher.gated_clk`` keeps its
+53.2 um, yet its extracted wire capacitance went from 5.82 to 10.35 fF.
+Its coupling capacitance now runs to new ECO nets (0.56 fF to
+``eco_rl_net212``, 0.55 fF to ``eco_rl_net360``, 0.31 fF to
+``eco_rl_net198``), which the router laid beside it. The new logic's nets
+are long: 1,086 new nets with 33,654 um of wire, the longest 268 um, since
+the counts' cones join registers on both sides of the western half.
+
+Run e2, second route and repair
+-------------------------------
+
+The route of the clock database with both fixes finished clean in 1,524 s,
+and the release's clock step then read a smaller skew:
+
+.. code-block:: text
+
+   eco clock: before, clock pins from 562.7 to 639.2 ps at SS, skew 76.5
+   eco clock: pass 0, 8 delay buffers, clock pins from 569.1 to 639.2 ps
+   eco clock: after, clock pins from 570.5 to 638.7 ps at SS, skew 68.2
+
+But setup failed widely. The release's ECO step found 1,207 endpoints
+failing at SS, worst -422.3 ps at ``reservation_override_q``, and its
+threshold-voltage swaps (1,689 cells) brought that only to -94.4 ps, total
+-4,683 ps, after which the run was stopped. The worst path starts at a new
+count flop, an SDFHx1 whose QN drives 36.9 fF over 268 um (587 ps slew),
+and goes through eight new gates, none of them sized for its wire. Most
+failing endpoints were old paths (``head_job``, ``chk*_job``, queue
+heads): the scan join of chain 14 hangs 155 um of wire and a new flop's
+scan input on the output of the old flop ``u_scheduler.ahead[58]``, whose
+net grew from 8.9 to 33.8 fF, with 536 ps of slew into its old loads.
+
+The ECO now runs the release's slew and load repair and its setup repair
+on the new and changed nets before routing (stage ``7_2_buffer``, see the
+plan, section Release 1.2 ECO). On e2's clock database it gave:
+
+.. code-block:: text
+
+   buffer: 1086 new cells, 1213 new or changed nets, 1661 old cells on them
+   buffer: before, 1293 endpoints failing setup
+   worst slack max -250.13
+   [INFO RSZ-0038] Inserted 216 buffers in 70 nets.
+   buffer: after slew and load repair, 34 endpoints failing setup
+   worst slack max -71.62
+   buffer: after setup repair, 33 endpoints failing setup
+   worst slack max -25.41
+
+The 33 endpoints left are old paths between old cells (worst from
+``entries[165]`` to ``u_queue_3.enqueue_position_q[6]``), which the
+placement estimate times pessimistically against the release's extraction;
+no old cell was resized or moved. The resizer cannot put a buffer in front
+of a pin of an untouchable cell (RSZ-3006 on ``eco_rl_net365``, whose
+loads include an old scan input), so the old cells on the changed nets
+stay open in the session and take their own sizes back afterwards; none
+needed to.
+
+The route of that database (3,693 nets, 1,296 old neighbours) finished
+clean in 1,780 s. Extracted and timed at SS, ten endpoints failed setup,
+six of them new: worst -147.2 ps from ``bank_resv[16]`` to
+``reservation_override_q``, then -28.5, -9.5 and -2.4 ps at three counts.
+The same path read +33.6 ps on the estimate. Along it the routed nets
+carried 1.6 to 2.1 times their estimated capacitance (10.3 against 5.0 fF
+after ``eco_rl_129277``, 16.4 against 9.2 fF after ``eco_rl_129280``), and
+the input buffer of ``bank_resv[16]`` drove 21.7 fF with 130 ps of slew.
+
+The buffer step's second version estimates every signal wire at twice the
+platform's capacitance (the release's flow uses 1.1 times) and repairs
+setup to the placement stage's margin of 50 ps. It added 452 cells. On
+its own estimate 41 of the 193 new endpoints stay within 50 ps and the
+worst reads -154.7 ps; on the release's estimate the worst reads -1.9 ps
+and 3 lie within 50 ps. The worst path runs from the ``bank_resv[26]``
+input, whose first cell is a hold buffer of the release's (HB4xp67, 189
+ps on that estimate), through seven new gates to a count flop:
+
+.. code-block:: text
+
+   445.0 1072.9 v input external delay
+   9.7  173.8  189.5 1265.5 v hold14451/Y (HB4xp67_ASAP7_75t_R)
+   ...  seven new gates ...
+                    1723.6   data arrival time
+   550.0 1661.0   clock network delay (propagated)
+                    -154.7   slack (VIOLATED)
+
+The input delay of 445 ps and a capture clock 78 ps earlier than the mean
+leave about 500 ps for the count logic, and the step may not resize the
+release's hold buffer. The new leaves sit at the early end of the old
+tree's pins there, as the clock step matched them to their neighbours.
+
+The route of the second version's database (4,446 nets, 1,583 old
+neighbours) stopped in the second optimization pass of detailed routing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10185.
+   [INFO DRT-0199]   Number of violations = 824.
+   [ERROR DRT-1231] Pin l3_base\[38\]$_DFFE_PP_/SI does not have access point
+   Error: route.tcl, 111 DRT-1231
+
+No new cell lies in the row of ``l3_base[38]`` or the rows beside it
+(the nearest, a BUFx16f of the buffer step, is 1.7 um away and two rows
+up), and its scan-in net is not one of the ECO's. The router tears up
+nets of every kind around its violations, and this old pin had no access
+point when it did; the neighbour rule of the route step does not reach
+it. The cause was not found in this session, so the run stopped here,
+and the repair, fill, final and sign-off stages were not run on any
+version with the buffer step.
 
 Release 1.1 rebuilt
 -------------------

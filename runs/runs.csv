@@ -63,3 +63,9 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "release 1.2 ECO incremental route of 1,226 nets: stopped in the third detailed pass, DRT-1231 on an untouched pin beside a new cell",e2,d2bcdea,7_3_route,,,,,1903,,
 "release 1.2 ECO incremental route of 2,979 nets, old neighbours of new cells included: 0 violations in 1,927 s",e2,898fc3e,7_3_route,,,,,0,,
 "release 1.2 ECO repair: the release's clock balancing found core skew 79.7 ps at SS, added 26 delay buffers, stopped on two overlapping leaf buffers (DPL-0033)",e2,898fc3e,7_4_repair,,,,,,,
+"release 1.2 ECO incremental route of 2,981 nets after the clock step's fix: 0 violations in 1,524 s",e2,7811c95,7_3_route,,,,,0,,
+"release 1.2 ECO repair on that route: clock balancing 76.5 to 68.2 ps core skew at SS with 8 delay buffers; setup at SS worst -422.3 ps over 1,207 endpoints, -94.4 ps after 1,689 threshold-voltage swaps; stopped",e2,7811c95,7_4_repair,-94.4,-4683.1,,,,,
+"release 1.2 ECO buffer step, first version, on the release's wire estimate: 216 buffers in 70 nets; worst setup -250.1 ps before, -25.4 ps after (old paths only) on the estimate",e2,4e043ff,7_2_buffer,-25.4,-422.1,,,,,
+"release 1.2 ECO incremental route of 3,693 nets after the buffer step's first version: 0 violations in 1,780 s; worst new path -147.2 ps at SS when extracted",e2,4e043ff,7_3_route,-147.2,,,,0,,
+"release 1.2 ECO buffer step at twice the platform's wire capacitance and a 50 ps margin: 452 cells added; worst new endpoint -154.7 ps on that estimate, -1.9 ps on the release's",e2,42716e7,7_2_buffer,,,,,,,
+"release 1.2 ECO incremental route of 4,446 nets after it: stopped in the second optimization pass of detailed routing, DRT-1231 on an old scan input with no new cell beside it (824 violations)",e2,42716e7,7_3_route,,,,,824,,

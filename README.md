@@ -43,30 +43,53 @@ configuration (Specification, section Release 1.2 ECO).
 | patched synthesis | 161 flops more (11,480), no new clock gate (336) |
 | netlist merge on r22's final database | 1,086 cells added, 65 removed, no unchanged cell moved, core chains 753 to 754 flops, merged netlist equivalent to the patched synthesis with `scan_en` low |
 | clock step on r22's final database (run e2) | 9 leaf and 3 branch buffers on the early free branch; leaves 31.6 ps from their targets summed, latest core clock pin unchanged at 636.2 ps at SS |
-| incremental routing on r22's final database (run e2) | 2,979 nets (the changed nets and those of the 1,091 old cells beside new ones), 0 violations after detailed routing in 1,927 s on eight threads |
+| incremental routing on r22's final database (run e2) | 0 violations after detailed routing each time: 2,981 nets without the buffer step (1,524 s), 3,693 with its first version (1,780 s), 4,446 with its second, which stopped in detailed routing on DRT-1231 at an old scan input (824 violations left) |
+| release's ECO steps on the routed layout without the buffer step (run e2) | clock balancing: skew 76.5 ps before, 68.2 ps after at SS with 8 delay buffers; setup at SS: 1,207 endpoints failing, worst -422.3 ps, -94.4 ps after 1,689 threshold-voltage swaps; stopped there |
+| setup after the buffer step's first version, routed and extracted (run e2) | 10 endpoints failing at SS, 6 of them new; worst -147.2 ps (`bank_resv[16]` to `reservation_override_q`), +33.6 ps on the estimate |
 | frozen layout against release 1.1 | pins, pin order, outline and ports unchanged; the 65 removed cells and 173 clock tree changes pass as listed exceptions on e2's clock database |
-| repair, fill, sign-off of the ECO's layout | not run (see below) |
+| repair, fill, sign-off of the ECO's layout | not finished (see below) |
 
 The trials and run e2 started from run r22, a clean `make signoff` of
 release 1.1's commit 39d06d7 that gave SIGNOFF PASS with every own check
 passing (`runs/reservation_limit.rst`). What stays open for release 1.2:
 
-- Run e2's repair stage stopped in its first step on two new leaf buffers
-  that the clock step had resized after legalizing them (fixed in the
-  clock step, not yet rerun through repair). On the routed layout the new
-  leaves arrive up to 10 ps later than estimated, the core skew read
-  79.7 ps at SS before the release's clock balancing, and that balancing
-  added 26 delay buffers to the old tree. The repair steps, fill,
+- The ECO's layout does not meet setup. The merged netlist went to
+  routing as synthesis sized it, and the scan joins of the eastern chains
+  hung up to 400 um of wire on old flop outputs: after routing, 1,152
+  endpoints failed at SS, most of them old paths. A buffer step before
+  routing (`eco/reservation_limit/buffer.tcl`) now repairs slew, load and
+  setup on the new and changed nets only, keeping every old cell's size
+  and place. Its first version, on the release's wire estimate, still left
+  the worst new path at -147.2 ps once routed: the new nets carried 1.6 to
+  2.1 times their estimated capacitance. The second version estimates at
+  twice the platform's capacitance and repairs to a 50 ps margin; its worst
+  new endpoint reads -154.7 ps on that estimate and -1.9 ps on the
+  release's, and its route stopped on DRT-1231 at an old scan input with
+  no new cell beside it. The paths that stay
+  short start at the `bank_resv` inputs, whose 445 ps input delay leaves
+  about 500 ps for the count and mask logic, and some go through a hold
+  buffer of the release's on the input. The repair steps after it, fill,
   extraction, GDS, views, the ECO's sign-off and the own checks on its
-  database have therefore not run. The targets table below is still
+  database have not run to the end, the targets table below is still
   release 1.1's (run r21), the goals on the change's size are not set, and
   the frozen exceptions hold only the merge's and the clock step's
   changes.
-- `make signoff` now builds release 1.1, runs its sign-off alongside the
-  ECO's stages, and then the ECO's sign-off, the lockstep and four-state
-  runs on the patched design and the own checks on both final databases.
-  No clean `make signoff` of a release 1.2 commit has run with it, and the
-  hand-off views and reports in `runs/handoff/` are release 1.1's.
+- On the first routed layout the core skew before the release's clock
+  balancing read 79.7 ps at SS, not from the new leaves but from old
+  ones: ECO wires laid beside three gated subtrees' clock nets raised
+  their coupling (one leaf net from 5.82 to 10.35 fF on an unchanged
+  53.2 um wire) and made their pins 33 to 43 ps later. The balancing then
+  added 26 delay buffers to the old tree; on the second route it added 8.
+  Delay buffers in the old tree change the frozen clock tree, and how the
+  frozen table lists them is open.
+- `make signoff` builds release 1.1, runs its sign-off alongside the
+  ECO's stages, and then the ECO's sign-off alongside the lockstep and
+  four-state runs on the patched design and the own checks on both final
+  databases. No clean `make signoff` of a release 1.2 commit has run with
+  it, and the hand-off views and reports in `runs/handoff/` are release
+  1.1's. A clean run takes longer than one working session on this
+  machine: r22's took 8 h 14 min for release 1.1 alone with other runs
+  sharing the machine, and r21's 5 h 5 min.
 - Sign-off's mutant check passes on the patched design with its own draw
   (28 of 30, 19 of 20), but a draw with another seed read 25 of 30, below
   the bar, all eight survivors in release logic (`runs/mutants.rst`).
