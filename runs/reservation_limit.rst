@@ -297,9 +297,17 @@ No new cell lies in the row of ``l3_base[38]`` or the rows beside it
 up), and its scan-in net is not one of the ECO's. The router tears up
 nets of every kind around its violations, and this old pin had no access
 point when it did; the neighbour rule of the route step does not reach
-it. The cause was not found in this session, so the run stopped here,
-and the repair, fill, final and sign-off stages were not run on any
-version with the buffer step.
+it. A second route of the same database, with the router asked for at
+least three access points a pin (``-min_access_points 3``, a local change
+to the route step that was not kept), stopped at the same pin after the
+same violation counts (10,185 and 824). One explanation fits both stops
+and was not tested: the incremental router prepares pin access only for
+cells on nets that it has guides for, so an old cell with no net of the
+ECO's has no access point when an optimization pass tears up one of its
+nets around a violation. The neighbour rule then only lowered the odds,
+and more routed nets make more such passes. The cause was not confirmed in
+this session, so the run stopped here, and the repair, fill, final and
+sign-off stages were not run on any version with the buffer step.
 
 Release 1.1 rebuilt
 -------------------

@@ -69,3 +69,4 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "release 1.2 ECO incremental route of 3,693 nets after the buffer step's first version: 0 violations in 1,780 s; worst new path -147.2 ps at SS when extracted",e2,4e043ff,7_3_route,-147.2,,,,0,,
 "release 1.2 ECO buffer step at twice the platform's wire capacitance and a 50 ps margin: 452 cells added; worst new endpoint -154.7 ps on that estimate, -1.9 ps on the release's",e2,42716e7,7_2_buffer,,,,,,,
 "release 1.2 ECO incremental route of 4,446 nets after it: stopped in the second optimization pass of detailed routing, DRT-1231 on an old scan input with no new cell beside it (824 violations)",e2,42716e7,7_3_route,,,,,824,,
+"release 1.2 ECO incremental route of the same 4,446 nets with at least three access points a pin (local change, not kept): same stop, DRT-1231 on the same pin after 10,185 and 824 violations",e2,2d7e8e5,7_3_route,,,,,824,,
