@@ -300,13 +300,16 @@ point when it did; the neighbour rule of the route step does not reach
 it. A second route of the same database, with the router asked for at
 least three access points a pin (``-min_access_points 3``, a local change
 to the route step that was not kept), stopped at the same pin after the
-same violation counts (10,185 and 824). One explanation fits both stops
-and was not tested: the incremental router prepares pin access only for
-cells on nets that it has guides for, so an old cell with no net of the
-ECO's has no access point when an optimization pass tears up one of its
-nets around a violation. The neighbour rule then only lowered the odds,
-and more routed nets make more such passes. The cause was not confirmed in
-this session, so the run stopped here, and the repair, fill, final and
+same violation counts (10,185 and 824). The router did prepare pin access
+for every cell, as in the release's full route:
+
+.. code-block:: text
+
+   release route (r22)   #scanned instances = 84898, #unique instances = 605, 51644 groups
+   ECO route (e2)        #scanned instances = 86394, #unique instances = 599, 51577 groups
+
+so the stop does not come from cells left out of that step. The cause was
+not found in this session, so the run stopped here, and the repair, fill, final and
 sign-off stages were not run on any version with the buffer step.
 
 Release 1.1 rebuilt
