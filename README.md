@@ -43,7 +43,7 @@ configuration (Specification, section Release 1.2 ECO).
 | patched synthesis | 161 flops more (11,480), no new clock gate (336) |
 | netlist merge on r22's final database | 1,086 cells added, 65 removed, no unchanged cell moved, core chains 753 to 754 flops, merged netlist equivalent to the patched synthesis with `scan_en` low |
 | clock step on r22's final database (run e2) | 9 leaf and 3 branch buffers on the early free branch; leaves 31.6 ps from their targets summed, latest core clock pin unchanged at 636.2 ps at SS |
-| incremental routing on r22's final database (run e2) | 0 violations after detailed routing each time: 2,981 nets without the buffer step (1,524 s), 3,693 with its first version (1,780 s), 4,446 with its second, which stopped in detailed routing on DRT-1231 at an old scan input (824 violations left) |
+| incremental routing on r22's final database (run e2) | 0 violations after detailed routing for 2,981 nets without the buffer step (1,524 s) and 3,693 with its first version (1,780 s); 4,446 nets with its second version stopped in detailed routing on DRT-1231 at an old scan input (824 violations left), twice |
 | release's ECO steps on the routed layout without the buffer step (run e2) | clock balancing: skew 76.5 ps before, 68.2 ps after at SS with 8 delay buffers; setup at SS: 1,207 endpoints failing, worst -422.3 ps, -94.4 ps after 1,689 threshold-voltage swaps; stopped there |
 | setup after the buffer step's first version, routed and extracted (run e2) | 10 endpoints failing at SS, 6 of them new; worst -147.2 ps (`bank_resv[16]` to `reservation_override_q`), +33.6 ps on the estimate |
 | frozen layout against release 1.1 | pins, pin order, outline and ports unchanged; the 65 removed cells and 173 clock tree changes pass as listed exceptions on e2's clock database |
@@ -65,8 +65,7 @@ passing (`runs/reservation_limit.rst`). What stays open for release 1.2:
   twice the platform's capacitance and repairs to a 50 ps margin; its worst
   new endpoint reads -154.7 ps on that estimate and -1.9 ps on the
   release's, and its route stopped on DRT-1231 at an old scan input with
-  no new cell beside it. The paths that stay
-  short start at the `bank_resv` inputs, whose 445 ps input delay leaves
+  no new cell beside it. The paths that stay short start at the `bank_resv` inputs, whose 445 ps input delay leaves
   about 500 ps for the count and mask logic, and some go through a hold
   buffer of the release's on the input. The repair steps after it, fill,
   extraction, GDS, views, the ECO's sign-off and the own checks on its
