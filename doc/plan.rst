@@ -973,6 +973,14 @@ voltage swaps for setup and leakage, slew, and hold delay cells, each mode
 timed again in a fresh session at every corner. Fill, extraction, the GDS
 and the hand-off views follow, all from the ECO's database.
 
+On a routed database the detailed router can stop on a pin of a net that
+the ECO did not touch (DRT-1231, no access point), when a later pass tears
+up that net's old wires near a changed cell. Each routing step of the ECO
+then runs again from its input database with that net's wires removed, so
+that the net is routed afresh from its guides, up to six runs a step; the
+pins are listed in the step's ``*_access_pins.txt`` and count among the
+rerouted nets.
+
 Sign-off. The ECO's configuration includes the same locked limits, names
 the patched design, and compares the final layout with release 1.1's in
 its frozen table: pins, pin order, outline, placement and clock tree kept,

@@ -40,6 +40,20 @@ printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode):$(corn
     > $(ECO_FLOW)/logs/$(1)_$${mode}_$$corner.log 2>&1' {}
 endef
 
+# A step that routes on the routed layout, run through the access retry (access_retry.tcl): when the router stops
+# on a pin without an access point, the step runs again from its input database with that pin's net routed afresh,
+# up to ECO_ACCESS_RUNS times. Each run's log is kept. $(1): label in times.txt, $(2): log name, $(3): script.
+ECO_ACCESS_RUNS := 6
+define eco_access_step
+rm -f $(ECO_FLOW)/$(2)_access_pins.txt; \
+for run in $$(seq $(ECO_ACCESS_RUNS)); do \
+  ECO_ACCESS_PINS=$(ECO_FLOW)/$(2)_access_pins.txt ECO_STEP=$(3) $(call eco_timed,$(1)) \
+    $(OPENROAD) $(ECO_DIR)/access_retry.tcl > $(ECO_FLOW)/logs/$(2).log 2>&1 && break; \
+  cp $(ECO_FLOW)/logs/$(2).log $(ECO_FLOW)/logs/$(2).run$$run.log; \
+  grep -q '^access retry: run again' $(ECO_FLOW)/logs/$(2).log && [ $$run -lt $(ECO_ACCESS_RUNS) ] || exit 1; \
+done; touch $(ECO_FLOW)/$(2)_access_pins.txt
+endef
+
 # leaf buffers for the new flops from the free tree at the west edge
 $(eval $(call eco_stamp,7_2_clock,$(ECO_FLOW)/7_1_merge.odb $(ECO_FLOW)/7_1_new_flops.txt $(ECO_DIR)/clock.tcl \
   flow/eco_route.tcl $(COMMON_TCL) $(FLOW_SDC) $(ECO_SEQ_LIBS),\
@@ -57,11 +71,11 @@ $(ECO_FLOW)/7_2_buffer.odb: $(ECO_FLOW)/stamps/7_2_buffer.sha256
 
 # the nets whose pins changed since the start, routed again, then extracted
 $(eval $(call eco_stamp,7_3_route,$(ECO_START) $(ECO_FLOW)/7_2_buffer.odb $(ECO_DIR)/layout_changes.py \
-  $(ECO_DIR)/route.tcl flow/extract.tcl $(COMMON_TCL),$(COMMON_VARS) $(ROUTE_VARS)))
+  $(ECO_DIR)/route.tcl $(ECO_DIR)/access_retry.tcl flow/extract.tcl $(COMMON_TCL),$(COMMON_VARS) $(ROUTE_VARS)))
 $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef &: $(ECO_FLOW)/stamps/7_3_route.sha256
 	openroad -no_init -no_splash -python $(ECO_DIR)/layout_changes.py $(ECO_START) clock=$(ECO_FLOW)/7_2_clock.odb \
 	  buffer=$(ECO_FLOW)/7_2_buffer.odb --nets $(ECO_FLOW)/7_3_route_nets.txt --added $(ECO_FLOW)/7_3_route_added.tsv > $(ECO_FLOW)/logs/7_3_changes.log 2>&1
-	$(call eco_timed,7_3_route) $(OPENROAD) $(ECO_DIR)/route.tcl > $(ECO_FLOW)/logs/7_3_route.log 2>&1
+	$(call eco_access_step,7_3_route,7_3_route,$(ECO_DIR)/route.tcl)
 	EXTRACT_DB=$(ECO_FLOW)/7_3_route.odb EXTRACT_SPEF=$(ECO_FLOW)/7_3_route.spef \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/logs/7_3_extract.log 2>&1
 
@@ -79,16 +93,17 @@ $(ECO_ROUTE_CLOCK_REPORTS) &: $(ECO_FLOW)/stamps/7_3_route_clocks.sha256
 # threshold-voltage swaps for setup and leakage, then slew and hold, each mode and corner timed afresh at the end.
 $(eval $(call eco_stamp,7_4_repair,$(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef flow/eco_clock.tcl \
   flow/clock_balance.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_apply.py flow/eco_hold.tcl flow/electrical.tcl \
+  $(ECO_DIR)/access_retry.tcl \
   $(COMMON_TCL) $(FLOW_SDC) $(ECO_MODE_CHECK_FILES),$(CORNER_VARS) $(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS)))
 $(ECO_FLOW)/7_4_repair.odb: $(ECO_FLOW)/stamps/7_4_repair.sha256
 	ln -sfn 7_3_route.odb $(ECO_FLOW)/5_2_route.odb
 	ln -sfn 7_3_route.spef $(ECO_FLOW)/5_2_route.spef
-	$(call eco_timed,7_4_eco_clock) $(OPENROAD) flow/eco_clock.tcl > $(ECO_FLOW)/logs/7_4_clock.log 2>&1
+	$(call eco_access_step,7_4_eco_clock,7_4_clock,flow/eco_clock.tcl)
 	$(call eco_timed,7_4_eco) $(OPENROAD) flow/eco.tcl > $(ECO_FLOW)/logs/7_4_eco.log 2>&1
 	openroad -no_init -no_splash -python flow/eco_apply.py $(ECO_FLOW)/5_2_clock.odb $(ECO_FLOW)/5_2_eco_swaps.txt \
 	  $(ECO_FLOW)/5_2_swaps.odb >> $(ECO_FLOW)/logs/7_4_eco.log 2>&1
 	cp $(ECO_FLOW)/5_2_swaps.odb $(ECO_FLOW)/5_2_eco.odb
-	$(call eco_timed,7_4_eco_hold) $(OPENROAD) flow/eco_hold.tcl > $(ECO_FLOW)/logs/7_4_hold.log 2>&1
+	$(call eco_access_step,7_4_eco_hold,7_4_hold,flow/eco_hold.tcl)
 	mv $(ECO_FLOW)/5_2_eco.spef $(ECO_FLOW)/7_4_repair.spef
 	mv $(ECO_FLOW)/5_2_eco.odb $@
 	$(call eco_mode_timing,7_4_repair)
