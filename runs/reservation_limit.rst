@@ -308,9 +308,61 @@ for every cell, as in the release's full route:
    release route (r22)   #scanned instances = 84898, #unique instances = 605, 51644 groups
    ECO route (e2)        #scanned instances = 86394, #unique instances = 599, 51577 groups
 
-so the stop does not come from cells left out of that step. The cause was
-not found in this session, so the run stopped here, and the repair, fill, final and
-sign-off stages were not run on any version with the buffer step.
+so the stop does not come from cells left out of that step.
+
+Release repair on the first version's route
+-------------------------------------------
+
+The release's repair steps (stage ``7_4_repair``, commit 42716e7) then ran
+on the routed database of the buffer step's first version, at eight
+threads. Clock balancing moved the prefetcher's gated root buffer and
+added 18 delay buffers; the threshold-voltage step closed setup:
+
+.. code-block:: text
+
+   eco clock: before, clock pins from 566.6 to 642.9 ps at SS, skew 76.3
+   eco clock: clkbuf_0_u_prefetcher.gated_clk_regs moves to the middle of its 6 loads
+   eco clock: 1 buffers resized or moved, 18 delay buffers added
+   eco clock: after, clock pins from 572.8 to 643.0 ps at SS, skew 70.1
+   worst slack max -151.60      (before the swaps, 37 endpoints, total -348.73)
+   eco: 1089 cells to a slower flavour for leakage, after 5456 of 6545 went back for setup
+   worst slack max 6.15         (after 1,126 swaps, total 0.00)
+   worst slack min -14.82
+
+The hold step then resized two inverters for slew, put 47 delay buffers
+in front of 40 endpoints under its 2 ps margin, and its route stopped in
+the second optimization pass on another old scan input, whose net the
+ECO does not touch:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_queue_3.enqueue_position_q\[1\]$_SDFFCE_PN0P_/SI does not have access point
+   Error: eco_hold.tcl, 133 DRT-1231
+
+This is a known stop of the router in an ECO on a routed block: routing
+the named pin's net afresh from its guides lets it through. The ECO's
+routing steps now run through a wrapper of the router
+(``eco/reservation_limit/access_retry.tcl``): on DRT-1231 the pin goes into
+the step's ``*_access_pins.txt``, and the step runs again from its input
+database with that net's wires removed, up to six runs. A trial of the
+hold step on the same input at six threads, with that one net routed
+afresh, finished its detailed route with no violation (199, 21 and 16
+after the first three passes, 0 after the fourth) and read setup +6.22 ps
+and hold +2.03 ps. It still failed the step's electrical gate:
+
+.. code-block:: text
+
+   eco hold: max_slew eco_rl_116205/A slack -136.56
+   eco hold: max_slew u_scheduler.bank[4].hold_count_q[1]$_SDFF_PP0_/QN slack -130.64
+   Error: access_retry.tcl, 73 eco hold: 47 pins over their slew or capacitance limit
+
+All 47 pins are on new nets: count flops (SDFHx1, which has no larger
+scan twin) and new gates drive routed wires that carry 1.6 to 2.1 times
+their estimate, and the release's hold step resizes only buffers and
+inverters. The first version's repair on the release's estimate does not
+reach them, so the buffer step keeps its second version, which estimates
+signal wires at twice the platform's capacitance; its route (run e2b,
+below) is the one taken further.
 
 Release 1.1 rebuilt
 -------------------

@@ -70,3 +70,5 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "release 1.2 ECO buffer step at twice the platform's wire capacitance and a 50 ps margin: 452 cells added; worst new endpoint -154.7 ps on that estimate, -1.9 ps on the release's",e2,42716e7,7_2_buffer,,,,,,,
 "release 1.2 ECO incremental route of 4,446 nets after it: stopped in the second optimization pass of detailed routing, DRT-1231 on an old scan input with no new cell beside it (824 violations)",e2,42716e7,7_3_route,,,,,824,,
 "release 1.2 ECO incremental route of the same 4,446 nets with at least three access points a pin (local change, not kept): same stop, DRT-1231 on the same pin after 10,185 and 824 violations",e2,2d7e8e5,7_3_route,,,,,824,,
+"release 1.2 ECO repair on the first version's route: clock skew 76.3 to 70.1 ps at SS with 18 delay buffers; setup -151.6 ps (37 endpoints) to +6.15 ps after 1,126 threshold-voltage swaps; the hold step's route stopped on DRT-1231 at an untouched scan input",e2,42716e7,7_4_repair,6.15,0.00,-14.82,,,,
+"release 1.2 ECO hold step trial (six threads) on the same input with the DRT-1231 pin's net routed afresh: 0 violations; setup +6.22 ps, hold +2.03 ps; failed its electrical gate, 47 pins over the slew limit on new nets (worst -136.6 ps)",e2,028426b,7_4_repair,6.22,0.00,2.03,,0,,
