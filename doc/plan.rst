@@ -967,7 +967,14 @@ clock step left them. The buffers that the repair inserts are legalized
 into free sites with every old cell locked.
 
 Routing and repair. Only nets whose pins changed are routed again, by
-incremental global routing and detailed routing. The release's ECO steps
+incremental global routing and detailed routing. On the extracted routed
+layout, each net over its slew or capacitance limit whose driver is a new
+cell (a count flop, whose SDFHx1 has no larger scan twin, or a new gate)
+gets one buffer (``ECO_SLEW_BUFFER``, BUFx4) beside its driver that takes
+all its loads, and only those nets are routed again (stage ``7_3_slew``):
+routed new nets carry up to 1.7 times even the buffer step's doubled
+estimate, and the release's hold step resizes only buffers and inverters
+for slew. The release's ECO steps
 then run unchanged on the extracted layout: clock balancing, threshold
 voltage swaps for setup and leakage, slew, and hold delay cells, each mode
 timed again in a fresh session at every corner. Fill, extraction, the GDS

@@ -8,6 +8,8 @@ ECO_SRC := $(ECO_TREE)/rtl
 ECO_START := $(FLOW_OUT)/6_final.odb
 ECO_CONFIG := signoff/$(DESIGN)_reservation_limit.toml
 ECO_DESIGN := $(ECO_DIR)/design.json
+# the buffer that the slew step puts beside a new driver on a routed net over its limit
+export ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_R
 
 eco_timed = /usr/bin/time -f "$(1) %e s" -a -o $(ECO_FLOW)/logs/times.txt
 

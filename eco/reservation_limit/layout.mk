@@ -1,11 +1,12 @@
 ifneq ($(FLOW_OUT),$(ECO_FLOW))
 
-.PHONY: eco_clock eco_buffer eco_route eco_route_clocks eco_repair eco_fill eco_final eco_gds eco_timing eco_clocks eco_views \
+.PHONY: eco_clock eco_buffer eco_route eco_route_clocks eco_slew eco_repair eco_fill eco_final eco_gds eco_timing eco_clocks eco_views \
   eco_handoff_check eco_reports eco_changes eco_checks eco_layout
 
 eco_clock: $(ECO_FLOW)/7_2_clock.odb
 eco_buffer: $(ECO_FLOW)/7_2_buffer.odb
 eco_route: $(ECO_FLOW)/7_3_route.odb
+eco_slew: $(ECO_FLOW)/7_3_slew.odb
 eco_repair: $(ECO_FLOW)/7_4_repair.odb
 eco_fill: $(ECO_FLOW)/7_5_fill.odb
 eco_final: $(ECO_FLOW)/6_final.odb
@@ -22,12 +23,13 @@ ECO_FINAL_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_F
 ECO_CLOCK_REPORTS := $(foreach corner,$(CORNERS),$(ECO_FLOW)/reports/6_final_clocks_$(corner).txt \
   $(ECO_FLOW)/reports/6_final_new_clocks_$(corner).txt)
 ECO_VIEWS := $(patsubst $(VIEWS_OUT)/%,$(ECO_FLOW)/views/%,$(VIEWS))
-ECO_STAMPS := $(foreach stage,7_2_clock 7_2_buffer 7_3_route 7_3_route_clocks 7_4_repair 7_5_fill 6_final 6_final_gds \
+ECO_STAMPS := $(foreach stage,7_2_clock 7_2_buffer 7_3_route 7_3_route_clocks 7_3_slew 7_4_repair 7_5_fill 6_final 6_final_gds \
   6_final_timing 6_final_clocks 6_final_views,$(ECO_FLOW)/stamps/$(stage).sha256)
 
 # The release's scripts read and write the release's stage names under FLOW_OUT, and the lib copies follow it.
 # Every rule here runs them with FLOW_OUT at the ECO's folder, where those names stand for the ECO's stages.
 $(ECO_STAMPS) $(ECO_FLOW)/7_2_clock.odb $(ECO_FLOW)/7_2_buffer.odb $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(ECO_ROUTE_CLOCK_REPORTS) \
+  $(ECO_FLOW)/7_3_slew.odb $(ECO_FLOW)/7_3_slew.spef \
   $(ECO_FLOW)/7_4_repair.odb $(ECO_FLOW)/7_5_fill.odb $(ECO_FINAL_FILES) $(ECO_FLOW)/6_final.gds $(ECO_FINAL_REPORTS) \
   $(ECO_CLOCK_REPORTS) $(ECO_VIEWS) eco_handoff_check: private FLOW_OUT = $(ECO_FLOW)
 
@@ -89,15 +91,24 @@ $(ECO_ROUTE_CLOCK_REPORTS) &: $(ECO_FLOW)/stamps/7_3_route_clocks.sha256
 	  STAGE=7_3_route CORNER=$(corner) $(OPENROAD) $(ECO_DIR)/clock_report.tcl \
 	  > $(ECO_FLOW)/logs/7_3_route_new_clocks_$(corner).log 2>&1 &&) true
 
+# a buffer beside each new driver whose routed net breaks its slew or capacitance limit, the two nets routed again
+$(eval $(call eco_stamp,7_3_slew,$(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(ECO_FLOW)/7_3_route_added.tsv \
+  $(ECO_DIR)/slew.tcl $(ECO_DIR)/access_retry.tcl flow/eco_route.tcl flow/electrical.tcl flow/extract.tcl $(COMMON_TCL) \
+  $(FLOW_SDC) $(ECO_SEQ_LIBS),$(CORNER_VARS) $(ROUTE_VARS) ECO_SLEW_BUFFER))
+$(ECO_FLOW)/7_3_slew.odb $(ECO_FLOW)/7_3_slew.spef &: $(ECO_FLOW)/stamps/7_3_slew.sha256
+	$(call eco_access_step,7_3_slew,7_3_slew,$(ECO_DIR)/slew.tcl)
+	EXTRACT_DB=$(ECO_FLOW)/7_3_slew.odb EXTRACT_SPEF=$(ECO_FLOW)/7_3_slew.spef \
+	  $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/logs/7_3_slew_extract.log 2>&1
+
 # The release's ECO steps, unchanged, on the routed layout: the clock tree balanced again on the extraction,
 # threshold-voltage swaps for setup and leakage, then slew and hold, each mode and corner timed afresh at the end.
-$(eval $(call eco_stamp,7_4_repair,$(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef flow/eco_clock.tcl \
+$(eval $(call eco_stamp,7_4_repair,$(ECO_FLOW)/7_3_slew.odb $(ECO_FLOW)/7_3_slew.spef flow/eco_clock.tcl \
   flow/clock_balance.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_apply.py flow/eco_hold.tcl flow/electrical.tcl \
   $(ECO_DIR)/access_retry.tcl \
   $(COMMON_TCL) $(FLOW_SDC) $(ECO_MODE_CHECK_FILES),$(CORNER_VARS) $(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS)))
 $(ECO_FLOW)/7_4_repair.odb: $(ECO_FLOW)/stamps/7_4_repair.sha256
-	ln -sfn 7_3_route.odb $(ECO_FLOW)/5_2_route.odb
-	ln -sfn 7_3_route.spef $(ECO_FLOW)/5_2_route.spef
+	ln -sfn 7_3_slew.odb $(ECO_FLOW)/5_2_route.odb
+	ln -sfn 7_3_slew.spef $(ECO_FLOW)/5_2_route.spef
 	$(call eco_access_step,7_4_eco_clock,7_4_clock,flow/eco_clock.tcl)
 	$(call eco_timed,7_4_eco) $(OPENROAD) flow/eco.tcl > $(ECO_FLOW)/logs/7_4_eco.log 2>&1
 	openroad -no_init -no_splash -python flow/eco_apply.py $(ECO_FLOW)/5_2_clock.odb $(ECO_FLOW)/5_2_eco_swaps.txt \
@@ -178,7 +189,7 @@ eco_reports: $(ECO_VIEWS)
 # cells and nets against the start, with the step that first changed each start cell
 eco_changes: $(ECO_FLOW)/6_final.odb
 	openroad -no_init -no_splash -python $(ECO_DIR)/layout_changes.py $(ECO_START) \
-	  merge=$(ECO_FLOW)/7_1_merge.odb clock=$(ECO_FLOW)/7_2_clock.odb buffer=$(ECO_FLOW)/7_2_buffer.odb route=$(ECO_FLOW)/7_3_route.odb \
+	  merge=$(ECO_FLOW)/7_1_merge.odb clock=$(ECO_FLOW)/7_2_clock.odb buffer=$(ECO_FLOW)/7_2_buffer.odb route=$(ECO_FLOW)/7_3_route.odb slew=$(ECO_FLOW)/7_3_slew.odb \
 	  eco_clock=$(ECO_FLOW)/5_2_clock.odb eco_swaps=$(ECO_FLOW)/5_2_swaps.odb eco_hold=$(ECO_FLOW)/7_4_repair.odb \
 	  final=$(ECO_FLOW)/6_final.odb --cells $(ECO_FLOW)/reports/changed_cells.tsv --added $(ECO_FLOW)/reports/added_cells.tsv \
 	  --report $(ECO_FLOW)/reports/changes.txt
