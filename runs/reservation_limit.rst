@@ -361,8 +361,35 @@ scan twin) and new gates drive routed wires that carry 1.6 to 2.1 times
 their estimate, and the release's hold step resizes only buffers and
 inverters. The first version's repair on the release's estimate does not
 reach them, so the buffer step keeps its second version, which estimates
-signal wires at twice the platform's capacitance; its route (run e2b,
-below) is the one taken further.
+signal wires at twice the platform's capacitance; its route (below) is
+the one taken further.
+
+Second version routed, slew step
+--------------------------------
+
+The route of the second version's database (commit 028426b, eight
+threads) ran through the access retry. Its first run stopped as before on
+``l3_base[38]``'s scan input; the second, with that net's wires removed,
+finished clean:
+
+.. code-block:: text
+
+   run 1: violations 10,185, 824, then [ERROR DRT-1231] Pin l3_base\[38\]$_DFFE_PP_/SI does not have access point  (1,491 s)
+   run 2: access retry: _003053_ on l3_base\[38\]$_DFFE_PP_/SI loses its wires
+          violations 10,186, 824, 560, 70, 0; 658,403 um of wire  (1,708 s)
+
+On that layout's extraction the release's ECO step left 51 pins over their
+slew limit for the hold step, and the hold step resizes only buffers and
+inverters, so the stage would have failed its electrical gate as the first
+version's did. Most of the 51 lie on the outputs of count flops, which
+also drive a scan join: ``u_scheduler.bank[4].hold_count_q[1]``'s output
+net carries 21.6 fF routed against 12.6 fF on the buffer step's doubled
+estimate, with 392 ps of slew against 241. The slew stage (``7_3_slew``,
+commit 27b4c52) found 71 pins over their limit on the extraction, put a
+BUFx4 beside the driver of each of the 21 nets whose driver is a new cell,
+left ``net7174`` (an old buffer of the release's, which the release's ECO
+step resizes) to the later steps, and routed the changed nets in one run
+with no violation (314, 32, 21, 0; 1,575 s).
 
 Release 1.1 rebuilt
 -------------------

@@ -84,4 +84,70 @@ except = [
   "clkbuf_reservation_*",
   "u_scheduler.bank*hold_count_q*",
   "u_ring.u_registers.reservation_override_q*",
+  # the release's clock balancing on the ECO's routed layout (eco_clock): the delay buffers that it adds in
+  # front of early branches of the old tree, and the old tree cells and clock gates that each one now drives
+  "clkdelay15057",
+  "clkdelay15058",
+  "clkdelay15059",
+  "clkdelay15060",
+  "clkdelay15061",
+  "clkdelay15062",
+  "clkdelay15063",
+  "clkdelay15064",
+  "clkdelay15065",
+  "clkdelay15066",
+  "clkdelay15067",
+  "clkdelay15068",
+  "clkdelay15069",
+  "clkdelay15070",
+  "clkdelay15071",
+  "clkdelay15072",
+  "clkdelay15073",
+  "clkdelay15074",
+  "clkdelay15075",
+  "clkdelay15076",
+  "clkdelay15077",
+  "clkdelay15078",
+  "_128597_",
+  "_128693_",
+  "clkbuf_1_1__f_u_queue_4.gated_clk",
+  "clkbuf_2_0_0__068507_",
+  "clkbuf_2_0__f__068380_",
+  "clkbuf_2_1__f__068380_",
+  "clkbuf_2_2_0__068507_",
+  "clkbuf_2_2__f__068558_",
+  "clkbuf_2_3_0__068507_",
+  "clkbuf_2_3__f__068380_",
+  "clkbuf_2_3__f__068558_",
+  "clkbuf_leaf_3_u_queue_7.gated_clk",
+  "clkbuf_leaf_4_u_queue_2.gated_clk",
+  "clkdelay10544",
+  "clkdelay10564",
+  "clkdelay10700",
+  "clkdelay10733",
+  "clkdelay10782",
+  "clkdelay10816",
+  "u_queue_2.u_ram.u_read_gate.u_icg",
+  "u_queue_2.u_ram.u_write_gate.u_icg",
+  "u_scheduler.u_coarse_gate.u_icg",
 ]
+
+# The change's size, set from the patch: the merge adds 1,086 cells and removes 65, the clock step adds 12, the
+# buffer and slew steps buffer the new nets (473 cells on run e2), and the release's ECO steps add delay and hold
+# buffers and swap flavours. Bounds allow about a tenth over run e2's figures (1,702 added, 809 resized, 4,600
+# nets rerouted); no start cell may move.
+[[goal]]
+figure = "cells_added"
+max = 1900
+[[goal]]
+figure = "cells_removed"
+max = 65
+[[goal]]
+figure = "cells_resized"
+max = 900
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "nets_rerouted"
+max = 5100
