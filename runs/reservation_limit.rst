@@ -391,6 +391,50 @@ left ``net7174`` (an old buffer of the release's, which the release's ECO
 step resizes) to the later steps, and routed the changed nets in one run
 with no violation (314, 32, 21, 0; 1,575 s).
 
+Repair, fill and final layout
+-----------------------------
+
+The release's repair steps then ran on the slew stage's layout (commit
+27b4c52, eight threads), and every mode and corner met setup and hold in
+fresh sessions:
+
+.. code-block:: text
+
+   eco clock: before, clock pins from 569.8 to 645.4 ps at SS, skew 75.6
+   eco clock: 1 buffers resized or moved, 22 delay buffers added
+   eco clock: after, clock pins from 570.3 to 645.5 ps at SS, skew 75.2
+   worst slack max -65.36       (before the swaps, total -408.27)
+   eco: 1266 cells swapped, every net keeps its wires
+   worst slack max 5.21         (total 0.00)
+   eco: 0 pins still over their slew or capacitance limit, for the hold step
+   eco hold: 82 endpoints under 2 ps
+   eco hold: 109 delay buffers
+   eco hold: no pin over its slew or capacitance limit
+
+   7_4_repair: worst slack per mode and corner (ps)
+     func   SS setup 4.75  hold 14.80   TT 184.82 / 7.52   FF 270.60 / 2.12
+     shift  SS setup 4357.38 hold 14.80 TT 4546.90 / 7.52  FF 4641.58 / 2.12
+     mbist  SS setup 4.75  hold 14.80   TT 185.65 / 7.50   FF 269.99 / 1.34
+
+The hold step's route needed one run (no access retry). The final
+layout's extracted timing gives the same figures, and its clock report
+reads core skew 79.1 ps at SS (598.9 to 678.0 ps), 66.0 at TT and 60.7 at
+FF: within the 80 ps limit, but with 0.9 ps to spare at SS, against 65.9
+ps on release 1.1. The step times were 1,575 s for the slew stage, 1,451
+and 603 s for clock balancing and swaps, and 1,320 s for hold.
+
+On the repaired database, ``signoff run --only frozen`` against release
+1.1's final database passed with the configuration's exceptions: ports,
+pins, pin order, outline and placement unchanged but for the 65 removed
+cells, and the clock tree unchanged but for the new flops and leaves, the
+22 delay buffers of the release's clock balancing and the 22 old tree
+cells and clock gates that those now drive:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 188 s
+   figures: cells_added=1702 cells_removed=65 cells_resized=809 cells_moved=0 nets_rerouted=4600
+
 Release 1.1 rebuilt
 -------------------
 

@@ -72,3 +72,6 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "release 1.2 ECO incremental route of the same 4,446 nets with at least three access points a pin (local change, not kept): same stop, DRT-1231 on the same pin after 10,185 and 824 violations",e2,2d7e8e5,7_3_route,,,,,824,,
 "release 1.2 ECO repair on the first version's route: clock skew 76.3 to 70.1 ps at SS with 18 delay buffers; setup -151.6 ps (37 endpoints) to +6.15 ps after 1,126 threshold-voltage swaps; the hold step's route stopped on DRT-1231 at an untouched scan input",e2,42716e7,7_4_repair,6.15,0.00,-14.82,,,,
 "release 1.2 ECO hold step trial (six threads) on the same input with the DRT-1231 pin's net routed afresh: 0 violations; setup +6.22 ps, hold +2.03 ps; failed its electrical gate, 47 pins over the slew limit on new nets (worst -136.6 ps)",e2,028426b,7_4_repair,6.22,0.00,2.03,,0,,
+"release 1.2 ECO incremental route of 4,446 nets, second version, through the access retry: run 1 stopped on DRT-1231 at l3_base[38]/SI, run 2 with that net routed afresh 0 violations",e2,028426b,7_3_route,,,,,0,,
+"release 1.2 ECO slew stage on the extraction: 71 pins over their limit, 21 BUFx4 beside new drivers, 0 violations after routing",e2,27b4c52,7_3_slew,,,,,0,,
+"release 1.2 ECO repair on the slew stage's layout: skew 75.6 to 75.2 ps at SS with 22 delay buffers, setup -65.4 to +5.21 ps after 1,266 swaps, 109 hold buffers; every mode and corner passes (setup 4.75 ps at SS, hold 1.34 ps at mbist FF)",e2,27b4c52,7_4_repair,4.75,0.00,1.34,,0,,

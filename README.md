@@ -43,44 +43,41 @@ configuration (Specification, section Release 1.2 ECO).
 | patched synthesis | 161 flops more (11,480), no new clock gate (336) |
 | netlist merge on r22's final database | 1,086 cells added, 65 removed, no unchanged cell moved, core chains 753 to 754 flops, merged netlist equivalent to the patched synthesis with `scan_en` low |
 | clock step on r22's final database (run e2) | 9 leaf and 3 branch buffers on the early free branch; leaves 31.6 ps from their targets summed, latest core clock pin unchanged at 636.2 ps at SS |
-| incremental routing on r22's final database (run e2) | 0 violations after detailed routing for 2,981 nets without the buffer step (1,524 s) and 3,693 with its first version (1,780 s); 4,446 nets with its second version stopped in detailed routing on DRT-1231 at an old scan input (824 violations left), twice |
-| release's ECO steps on the routed layout without the buffer step (run e2) | clock balancing: skew 76.5 ps before, 68.2 ps after at SS with 8 delay buffers; setup at SS: 1,207 endpoints failing, worst -422.3 ps, -94.4 ps after 1,689 threshold-voltage swaps; stopped there |
-| setup after the buffer step's first version, routed and extracted (run e2) | 10 endpoints failing at SS, 6 of them new; worst -147.2 ps (`bank_resv[16]` to `reservation_override_q`), +33.6 ps on the estimate |
-| frozen layout against release 1.1 | pins, pin order, outline and ports unchanged; the 65 removed cells and 173 clock tree changes pass as listed exceptions on e2's clock database |
-| repair, fill, sign-off of the ECO's layout | not finished (see below) |
+| buffer step before routing (run e2) | release's slew, load and setup repair on the new and changed nets at twice the platform's wire capacitance: 452 cells, no old cell resized or moved |
+| incremental routing (run e2) | 4,446 nets; first run stopped on DRT-1231 at an untouched scan input, the access retry routed that net afresh and the second run ended with 0 violations |
+| slew stage on the routed extraction (run e2) | 71 pins over their limit, 21 BUFx4 beside new drivers (count flops and new gates), 0 violations after routing |
+| release's ECO steps on that layout (run e2) | core skew 75.6 to 75.2 ps at SS with 22 delay buffers; setup -65.4 ps to +5.21 ps after 1,266 threshold-voltage swaps; 109 hold buffers; no pin over its slew limit |
+| timing of the ECO's final layout, every mode and corner (run e2) | setup worst 4.75 ps (func and mbist, SS), hold worst 1.34 ps (mbist, FF); all nine pass |
+| core clock skew on the ECO's final layout (run e2) | 79.1 ps at SS, 66.0 at TT, 60.7 at FF (limit 80; release 1.1: 65.9 at SS) |
+| frozen layout against release 1.1 (run e2, repaired database) | pass with the listed exceptions; cells added 1,702, removed 65, resized 809, moved 0, nets rerouted 4,600 |
+| sign-off of the ECO's final layout and own checks on it (run e2) | running at the end of this record; not yet read |
 
 The trials and run e2 started from run r22, a clean `make signoff` of
 release 1.1's commit 39d06d7 that gave SIGNOFF PASS with every own check
 passing (`runs/reservation_limit.rst`). What stays open for release 1.2:
 
-- The ECO's layout does not meet setup. The merged netlist went to
-  routing as synthesis sized it, and the scan joins of the eastern chains
-  hung up to 400 um of wire on old flop outputs: after routing, 1,152
-  endpoints failed at SS, most of them old paths. A buffer step before
-  routing (`eco/reservation_limit/buffer.tcl`) now repairs slew, load and
-  setup on the new and changed nets only, keeping every old cell's size
-  and place. Its first version, on the release's wire estimate, still left
-  the worst new path at -147.2 ps once routed: the new nets carried 1.6 to
-  2.1 times their estimated capacitance. The second version estimates at
-  twice the platform's capacitance and repairs to a 50 ps margin; its worst
-  new endpoint reads -154.7 ps on that estimate and -1.9 ps on the
-  release's, and its route stopped on DRT-1231 at an old scan input with
-  no new cell beside it. The paths that stay short start at the `bank_resv` inputs, whose 445 ps input delay leaves
-  about 500 ps for the count and mask logic, and some go through a hold
-  buffer of the release's on the input. The repair steps after it, fill,
-  extraction, GDS, views, the ECO's sign-off and the own checks on its
-  database have not run to the end, the targets table below is still
-  release 1.1's (run r21), the goals on the change's size are not set, and
-  the frozen exceptions hold only the merge's and the clock step's
-  changes.
+- The ECO's layout meets setup and hold in every mode and corner on
+  run e2, after three steps that the first trials showed were needed: a
+  buffer step before routing at twice the platform's wire capacitance, an
+  access retry for the router's DRT-1231 stop on untouched pins, and a
+  slew stage on the routed extraction (`runs/reservation_limit.rst`).
+  Run e2 is not a clean run: it took the ECO's stages on r22's database in
+  a folder where earlier trials had run, and make was told to keep
+  release 1.1's files (`make -o`). Its sign-off and own checks had not
+  been read when this was written, so the targets table below is still
+  release 1.1's (run r21), and the hand-off in `runs/handoff/` is release
+  1.1's.
+- The core skew on run e2's final layout is 79.1 ps at SS against the
+  limit of 80: the ECO's wires beside old gated leaves make them later
+  (below), and the release's clock balancing can only delay early
+  branches.
 - On the first routed layout the core skew before the release's clock
   balancing read 79.7 ps at SS, not from the new leaves but from old
   ones: ECO wires laid beside three gated subtrees' clock nets raised
   their coupling (one leaf net from 5.82 to 10.35 fF on an unchanged
   53.2 um wire) and made their pins 33 to 43 ps later. The balancing then
-  added 26 delay buffers to the old tree; on the second route it added 8.
-  Delay buffers in the old tree change the frozen clock tree, and how the
-  frozen table lists them is open.
+  added 26 delay buffers to the old tree; on run e2's final route it added
+  22, which the frozen table lists by name with the old cells behind them.
 - `make signoff` builds release 1.1, runs its sign-off alongside the
   ECO's stages, and then the ECO's sign-off alongside the lockstep and
   four-state runs on the patched design and the own checks on both final
@@ -89,6 +86,9 @@ passing (`runs/reservation_limit.rst`). What stays open for release 1.2:
   1.1's. A clean run takes longer than one working session on this
   machine: r22's took 8 h 14 min for release 1.1 alone with other runs
   sharing the machine, and r21's 5 h 5 min.
+  Run r24, a clean `make signoff` of commit 028426b, was started for
+  release 1.1's part; that commit predates the slew stage, so its ECO
+  part cannot pass and it is not a run of release 1.2.
 - Sign-off's mutant check passes on the patched design with its own draw
   (28 of 30, 19 of 20), but a draw with another seed read 25 of 30, below
   the bar, all eight survivors in release logic (`runs/mutants.rst`).
@@ -137,7 +137,7 @@ What stays open:
   `lef` check, so no pending row can hold it (`signoff/pending:
   integrity_scheduler:lef must name one check of this configuration`,
   tried again with signoff 1.6d and with the installed signoff on
-  2026-12-28, whose block checks still have no `lef`).
+  2026-12-28 and 2026-12-29, whose block checks still have no `lef`).
   The hand-off check's first item, which holds the LEF against the GDS,
   stands in for it (see Hand-off views).
 - The repairs do not repeat exactly with the same inputs. r20 and r19 part
