@@ -435,6 +435,42 @@ cells and clock gates that those now drive:
    PASS  frozen       7 of 7 items passed, 188 s
    figures: cells_added=1702 cells_removed=65 cells_resized=809 cells_moved=0 nets_rerouted=4600
 
+Sign-off and own checks of run e2
+---------------------------------
+
+The layout, hand-off views and reports were then made from the repaired
+database (fill 17 s, final 163 s, GDS 17 s). The ECO's sign-off on that
+final layout passed 29 checks and failed one:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       7 of 7 items passed, 526 s
+   PASS  goals        10 of 10 items passed, 0 s
+   FAIL  record       14 of 15 items passed, 0 s
+           fail listed: 13 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, excepted_endpoints, exceptions and 8 more
+   SIGNOFF FAIL integrity_scheduler_reservation_limit (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, levels
+
+The lock check has nothing to compare in run e2's folder, which lies
+outside the project's place; the failed ``record`` check asks for the
+configuration's layout and timing figures, which only a run with
+``--record`` writes into ``runs/signoff.csv``. The own checks on the same
+database all passed:
+
+.. code-block:: text
+
+   scan_shift: PASS     (chains 0 to 14 with 753 or 754 flops, chain 15 with 184)
+   PASS SS: skew 75.3 ps (at most 80) over 11296 register and 18 SRAM clock pins
+   PASS TT: skew 62.9 ps      PASS FF: skew 57.8 ps
+   PASS idle/full 7.8% (at most 15%)
+   PASS quarter/full 38.6% (at most 40%)
+   PASS SLVT 2.1% of 82091 cells (at most 35%)
+   PASS gated flops 11225 of 11480 (97.8%, at least 95%)
+
+The quarter-load ratio rose from 37.7% on release 1.1 (r22) to 38.6%.
+
 Release 1.1 rebuilt
 -------------------
 
