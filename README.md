@@ -32,6 +32,14 @@ and model patch and the ECO's scripts, and
 `signoff/integrity_scheduler_reservation_limit.toml` is its sign-off
 configuration (Specification, section Release 1.2 ECO).
 
+![ECO layout](doc/layout_eco.png)
+
+The picture shows run e2's final ECO layout, drawn by
+`flow/layout_image.py` from `build/eco/reservation_limit/flow/6_final.def`
+with width 900, as the release's picture is: the same floorplan, with the
+new count logic and its wires in the western third between the pins and
+the scheduler.
+
 **Release 1.2 is not signed off.** What stands:
 
 | item | result |
