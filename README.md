@@ -36,9 +36,9 @@ configuration (Specification, section Release 1.2 ECO).
 
 The picture shows run e2's final ECO layout, drawn by
 `flow/layout_image.py` from `build/eco/reservation_limit/flow/6_final.def`
-with width 900, as the release's picture is: the same floorplan, with the
-new count logic and its wires in the western third between the pins and
-the scheduler.
+with width 900, as the release's picture is. The floorplan is release
+1.1's; 941 of the merge's 1,086 new cells lie in the western quarter of
+the core (`runs/reservation_limit.rst`, section Netlist merge).
 
 **Release 1.2 is not signed off.** What stands:
 
