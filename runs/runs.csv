@@ -75,3 +75,4 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "release 1.2 ECO incremental route of 4,446 nets, second version, through the access retry: run 1 stopped on DRT-1231 at l3_base[38]/SI, run 2 with that net routed afresh 0 violations",e2,028426b,7_3_route,,,,,0,,
 "release 1.2 ECO slew stage on the extraction: 71 pins over their limit, 21 BUFx4 beside new drivers, 0 violations after routing",e2,27b4c52,7_3_slew,,,,,0,,
 "release 1.2 ECO repair on the slew stage's layout: skew 75.6 to 75.2 ps at SS with 22 delay buffers, setup -65.4 to +5.21 ps after 1,266 swaps, 109 hold buffers; every mode and corner passes (setup 4.75 ps at SS, hold 1.34 ps at mbist FF)",e2,27b4c52,7_4_repair,4.75,0.00,1.34,,0,,
+"clean make signoff of commit 028426b: release 1.1's stages to the ECO stage, whose hold step the kernel killed for memory (16.0 GB resident) beside run e2's sign-off",r24,028426b,5_2_eco,,,,,,,

@@ -96,9 +96,12 @@ passing (`runs/reservation_limit.rst`). What stays open for release 1.2:
   1.1's. A clean run takes longer than one working session on this
   machine: r22's took 8 h 14 min for release 1.1 alone with other runs
   sharing the machine, and r21's 5 h 5 min.
-  Run r24, a clean `make signoff` of commit 028426b, was started for
-  release 1.1's part; that commit predates the slew stage, so its ECO
-  part cannot pass and it is not a run of release 1.2.
+  Run r24, a clean `make signoff` of commit 028426b started for release
+  1.1's part, was stopped in release 1.1's hold step of the ECO stage by
+  the kernel's out-of-memory kill (16.0 GB resident) while run e2's
+  sign-off shared the machine; its earlier stages ran (detailed route
+  2,772 s). Runs of this size need the machine's memory to themselves
+  beside one other eight-thread run.
 - Sign-off's mutant check passes on the patched design with its own draw
   (28 of 30, 19 of 20), but a draw with another seed read 25 of 30, below
   the bar, all eight survivors in release logic (`runs/mutants.rst`).
