@@ -201,24 +201,15 @@ include flow/views.mk
 early: $(FLOW_OUT)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_3_place.odb --out build/signoff_early
 
-# Release 1.1 built, then its sign-off in the background while the release 1.2 ECO is built on its final
-# database; then the ECO's sign-off in the background while the project's own checks run on both final
-# databases. Only sign-off runs beside a make, since two makes would share the stamp files. Every step runs,
-# and the target fails at the end if any of them failed.
+# the layout built, then sign-off in the background while the project's own checks run on the final database.
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: all
 	@mkdir -p build
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full > build/signoff_full.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco_layout eco_handoff_check eco_reports || status=1; \
-	wait $$release || status=1; \
-	signoff run $(ECO_CONFIG) --out build/signoff/reservation_limit > build/signoff_reservation_limit.log 2>&1 & \
-	eco=$$!; \
-	$(MAKE) --no-print-directory eco_function || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco_checks || status=1; \
-	wait $$eco || status=1; \
+	wait $$release || status=1; \
 	tail -n 1 build/signoff_full.log; \
-	tail -n 1 build/signoff_reservation_limit.log; \
 	exit $$status
 
 clean_flow:
@@ -230,4 +221,3 @@ FORCE:
 include flow/checks.mk
 include flow/ci.mk
 include flow/reports.mk
-include eco/reservation_limit/eco.mk

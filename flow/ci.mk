@@ -1,7 +1,7 @@
 # continuous integration: function checks, flow through global placement, early sign-off, floorplan rules
 CI_OUT := build/ci
 CI_FLOW := $(CI_OUT)/flow
-CI_STEPS := ci-function ci-xprop ci-eco-function ci-eco-lockstep ci-eco-xprop ci-place ci-early ci-floorplan
+CI_STEPS := ci-function ci-xprop ci-place ci-early ci-floorplan
 CI_MODES := func shift mbist
 CI_VARS := FLOW_OUT=$(CI_FLOW) GPL_TIMING_DRIVEN=0
 
@@ -21,19 +21,6 @@ ci-function:
 
 ci-xprop:
 	$(MAKE) --no-print-directory check-xprop CHECKS_OUT=$(CI_OUT)/checks
-
-# Release 1.2: the patched copy's design and bench, its lockstep comparison with the release RTL (seen to
-# fail on the threshold-15 fault) and its four-state run. Its coverage and mutants take twelve minutes, so
-# they run in the ECO's full sign-off under make signoff.
-ci-eco-function:
-	$(MAKE) --no-print-directory eco_src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/eco_function
-
-ci-eco-lockstep:
-	$(MAKE) --no-print-directory eco_lockstep eco_lockstep_fault
-
-ci-eco-xprop:
-	$(MAKE) --no-print-directory eco_xprop
 
 # The placer runs without timing-driven net weights here: they move no macro, pin, supply or
 # constraint, and take most of the stage's time.

@@ -110,7 +110,8 @@ def stall_bound(runs, reservations, slice_entries=4):
     """Most cycles that STALL_COUNT can count.
 
     runs holds, per queue, its runs in queue order. reservations holds (k, vector) for the registered
-    reservation vector of each cycle k. The head of a queue in cycle k belongs to a run with a check
+    reservation vector of each cycle k, without the bits that the block takes as clear under the
+    reservation limit (ReservationLimit.edge gives it). The head of a queue in cycle k belongs to a run with a check
     presented after edge k + 1. Older runs that have not started hold a granted job in an output slice,
     at most one per port, so the head's run is a started run or one of the first slice_entries + 1 runs
     that have not started. The specification gives neither the cycle in which a job reaches its head nor

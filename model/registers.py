@@ -25,7 +25,7 @@ class Register:
 
 REGISTERS = [
     Register(0x00, "CONTROL", CONTROL, 0, 0x3),
-    Register(0x01, "STATUS", STATUS, 0, 0x3FFF),
+    Register(0x01, "STATUS", STATUS, 0, 0x7FFF),
     Register(0x02, "CTR_BASE_LO", BASE, 0, 0xFFFFFFFF),
     Register(0x03, "CTR_BASE_HI", BASE, 0, 0x3FFF),
     Register(0x04, "L1_BASE_LO", BASE, 0, 0xFFFFFFFF),
@@ -56,6 +56,8 @@ STATUS_ENABLE = 1 << 0
 STATUS_MBIST_DONE = 1 << 1
 STATUS_MBIST_FAIL = 1 << 2
 STATUS_PROTOCOL_ERROR = 1 << 3
+STATUS_RESERVATION_OVERRIDE = 1 << 14
+STATUS_STICKY = STATUS_PROTOCOL_ERROR | STATUS_RESERVATION_OVERRIDE
 
 
 def base_words(base):
@@ -87,14 +89,15 @@ class RegisterFile:
         return RESPONSE, value & register.read_mask
 
     def write(self, address, data, mbist_mode=False):
+        """A ring write, performed at one edge. Events of that same edge are applied after it, so a sticky
+        bit whose event meets its clear stays set."""
         register = BY_ADDRESS.get(address)
         if register is None or register.kind == READ_ONLY:
             return ERROR_RESPONSE
         if register.kind == BASE and self.enabled:
             return ERROR_RESPONSE
         if register.kind == STATUS:
-            if data & STATUS_PROTOCOL_ERROR:
-                self.values[address] &= ~STATUS_PROTOCOL_ERROR
+            self.values[address] &= ~(data & STATUS_STICKY)
             return RESPONSE
         if register.kind == CONTROL:
             if data & CONTROL_MBIST_START and mbist_mode:
@@ -115,6 +118,9 @@ class RegisterFile:
         if not self.values[0x01] & STATUS_PROTOCOL_ERROR:
             self.values[0x14] = (port << 16) | (word & 0xFFFF)
         self.values[0x01] |= STATUS_PROTOCOL_ERROR
+
+    def reservation_override(self):
+        self.values[0x01] |= STATUS_RESERVATION_OVERRIDE
 
     def integrity_fail(self, port, word):
         self.values[0x15] = (self.values[0x15] + 1) & 0xFFFFFFFF

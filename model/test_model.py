@@ -10,7 +10,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from accounting import AccountingError, MergeAccounting, RunRecord, stall_bound  # noqa: E402
 from fields import demand_jobs, job_fields, node_address, reservation_bit  # noqa: E402
 from prefetch import InflightFilter, PatternEntry, PrefetchModel, train  # noqa: E402
-from registers import ERROR_RESPONSE, READ_REQUEST, RESPONSE, WRITE_REQUEST, RegisterFile  # noqa: E402
+from registers import (ERROR_RESPONSE, READ_REQUEST, RESPONSE, STATUS_PROTOCOL_ERROR,  # noqa: E402
+                       STATUS_RESERVATION_OVERRIDE, WRITE_REQUEST, RegisterFile)
+from reservations import LIMIT, ReservationLimit  # noqa: E402
 from results import PROTOCOL_ERROR, RETIRE, Scoreboard  # noqa: E402
 
 BASES = [0x1000_0000, 0x2000_0000, 0x3000_0000, 0x4000_0000]
@@ -97,11 +99,96 @@ class RegisterTest(unittest.TestCase):
         registers.write(0x01, 0x8)
         self.assertEqual(registers.read(0x01)[1] & 0x8, 0)
 
+    def test_reservation_override_and_its_clear(self):
+        registers = RegisterFile()
+        registers.reservation_override()
+        registers.protocol_error(0, 0x0041)
+        self.assertEqual(registers.read(0x01)[1], STATUS_RESERVATION_OVERRIDE | STATUS_PROTOCOL_ERROR)
+        registers.write(0x01, STATUS_PROTOCOL_ERROR)
+        self.assertEqual(registers.read(0x01)[1], STATUS_RESERVATION_OVERRIDE)
+        # an override at the edge of the clearing write keeps the bit
+        registers.write(0x01, 0xFFFFFFFF)
+        registers.reservation_override()
+        self.assertEqual(registers.read(0x01)[1], STATUS_RESERVATION_OVERRIDE)
+        registers.write(0x01, STATUS_RESERVATION_OVERRIDE)
+        self.assertEqual(registers.read(0x01)[1], 0)
+        registers.reservation_override()
+        registers.reset()
+        self.assertEqual(registers.read(0x01)[1], 0)
+
     def test_unmapped_and_read_only(self):
         registers = RegisterFile()
         self.assertEqual(registers.read(0x0B)[0], ERROR_RESPONSE)
         self.assertEqual(registers.write(0x16, 1), ERROR_RESPONSE)
         self.assertEqual(registers.read(0x0A), (RESPONSE, 0x40))
+
+
+class ReservationLimitTest(unittest.TestCase):
+    BIT = 1 << 9
+
+    def outcome(self, ready_edges, held_edges, last):
+        """Honoured and cleared edges of one bit, for edges 0 to last."""
+        limit = ReservationLimit()
+        honoured = []
+        cleared = []
+        events = []
+        for edge in range(last + 1):
+            pins = self.BIT if edge in held_edges else 0
+            vector, event = limit.edge(edge in ready_edges, pins)
+            if pins and vector:
+                honoured.append(edge)
+            if pins and not vector:
+                cleared.append(edge)
+            if event:
+                events.append(edge)
+        return honoured, cleared, events
+
+    def test_hold_ending_at_the_ready_edge(self):
+        honoured, cleared, events = self.outcome({0, 17}, set(range(1, 18)), 17)
+        self.assertEqual(honoured, list(range(1, 18)))
+        self.assertEqual(cleared, [])
+        self.assertEqual(events, [])
+
+    def test_hold_past_the_limit(self):
+        honoured, cleared, events = self.outcome({0}, set(range(1, 21)), 20)
+        self.assertEqual(honoured, list(range(1, 17)))
+        self.assertEqual(cleared, [17, 18, 19, 20])
+        self.assertEqual(events, [17, 18, 19, 20])
+
+    def test_samples_need_not_be_consecutive(self):
+        held = set(range(1, 9)) | set(range(21, 31))
+        honoured, cleared, events = self.outcome({0}, held, 40)
+        self.assertEqual(honoured, list(range(1, 9)) + list(range(21, 29)))
+        self.assertEqual(cleared, [29, 30])
+        held = set(range(1, 9)) | set(range(21, 29))
+        self.assertEqual(self.outcome({0}, held, 40)[2], [])
+
+    def test_ready_edge_clears_every_count(self):
+        held = set(range(1, 33))
+        honoured, cleared, events = self.outcome({0, 10}, held, 32)
+        self.assertEqual(cleared, [27, 28, 29, 30, 31, 32])
+
+    def test_bits_count_alone(self):
+        limit = ReservationLimit()
+        for _ in range(LIMIT):
+            limit.edge(False, 0b01)
+        self.assertEqual(limit.edge(False, 0b11), (0b10, True))
+
+    def test_core_reset_clears_the_counts(self):
+        limit = ReservationLimit()
+        for _ in range(LIMIT):
+            limit.edge(False, self.BIT)
+        limit.reset()
+        results = limit.run([(False, self.BIT)] * (LIMIT + 1))
+        self.assertEqual([event for _, event in results], [False] * LIMIT + [True])
+
+    def test_stall_cycles_end_at_the_limit(self):
+        # a head of bank 9 waits from edge 0; dmd_ready is low throughout and bank 9 is held for 40 edges
+        limit = ReservationLimit()
+        reservations = [(k, limit.edge(False, self.BIT)[0]) for k in range(40)]
+        waiting = RunRecord(reservation_bit=9, first_accept=0, first_check=17, last_check=17)
+        runs = [[waiting]] + [[] for _ in range(7)]
+        self.assertEqual(stall_bound(runs, reservations), LIMIT)
 
 
 class ResponseTest(unittest.TestCase):

@@ -4,7 +4,9 @@ module check_scheduler (
   input  logic             scan_en,
   input  logic             mbist_active,
   input  logic             mbist_mode,
+  input  logic             dmd_ready,
   input  logic [31:0]      bank_resv,
+  output logic             override,
   input  logic [7:0]       head_valid,
   input  logic [7:0][50:0] head_job,
   input  logic [7:0][3:0]  head_bank,
@@ -26,6 +28,8 @@ module check_scheduler (
 );
 
   logic [31:0]      bank_resv_q;
+  logic [31:0]      limit_reached;
+  logic [31:0]      overridden;
   logic [3:0]       cycle_low_q;
   logic [27:0]      cycle_high_q;
   logic             gate_enable_q;
@@ -64,9 +68,26 @@ module check_scheduler (
     return sum;
   endfunction
 
+  // reservation limit
+  // each count is written on every edge, with no hold enable, so that synthesis gives it no clock gate.
+  for (genvar i = 0; i < 32; i++) begin : bank
+    logic [4:0] hold_count_q;
+    logic       count_step;
+
+    assign limit_reached[i] = ~dmd_ready & (hold_count_q == 5'd16);
+    assign count_step = bank_resv[i] & (hold_count_q < 5'd16);
+
+    always_ff @(posedge clk) begin
+      hold_count_q <= (rst | dmd_ready) ? 5'd0 : hold_count_q + 5'(count_step);
+    end
+  end
+
+  assign overridden = bank_resv & limit_reached;
+  assign override = |overridden;
+
   // reservation pins
   always_ff @(posedge clk) begin
-    bank_resv_q <= bank_resv;
+    bank_resv_q <= bank_resv & ~limit_reached;
   end
 
   // issue time stamp

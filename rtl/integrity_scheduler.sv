@@ -98,6 +98,7 @@ module integrity_scheduler #(
   logic                  scoreboard_wake;
   logic                  stall;
   logic [2:0]            checks_sent;
+  logic                  reservation_override;
 
   logic [3:0]            res_valid;
   logic [3:0][15:0]      res_data;
@@ -403,7 +404,9 @@ module integrity_scheduler #(
     .scan_en      (scan_en),
     .mbist_active (mbist_active),
     .mbist_mode   (mbist_mode),
+    .dmd_ready    (dmd_ready),
     .bank_resv    (bank_resv),
+    .override     (reservation_override),
     .head_valid   (head_valid),
     .head_job     (head_job),
     .head_bank    (head_bank),
@@ -513,6 +516,7 @@ module integrity_scheduler #(
     .error_word           (error_word),
     .integrity_fail_count (integrity_fail_count),
     .fail_word            (fail_word),
+    .reservation_override (reservation_override),
     .mbist_done           (mbist_done),
     .mbist_fail           (mbist_fail),
     .accept_enable        (accept_enable),

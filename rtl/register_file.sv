@@ -19,6 +19,7 @@ module register_file (
   input  logic [17:0] error_word,
   input  logic [2:0]  integrity_fail_count,
   input  logic [17:0] fail_word,
+  input  logic        reservation_override,
   input  logic        mbist_done,
   input  logic [9:0]  mbist_fail,
   output logic        accept_enable,
@@ -146,6 +147,7 @@ module register_file (
   logic        enable_q;
   logic        prefetch_bit_q;
   logic        protocol_error_q;
+  logic        reservation_override_q;
   logic [45:0] ctr_base_q;
   logic [45:0] l1_base_q;
   logic [45:0] l2_base_q;
@@ -177,7 +179,7 @@ module register_file (
         read_value = {30'd0, prefetch_bit_q, enable_q};
       end
       STATUS: begin
-        read_value = {18'd0, mbist_fail, protocol_error_q, |mbist_fail, mbist_done, enable_q};
+        read_value = {17'd0, reservation_override_q, mbist_fail, protocol_error_q, |mbist_fail, mbist_done, enable_q};
       end
       CTR_BASE_LO: begin
         read_value = ctr_base_q[31:0];
@@ -270,10 +272,12 @@ module register_file (
 
   // control and status
   logic clear_protocol_error;
+  logic clear_reservation_override;
 
   // written() is not used here because a continuous assignment is not sensitive to the signals that a
   // function reads without taking them as arguments, so event-driven simulators would never clear the bit.
   assign clear_protocol_error = write_enable & (command_address_q == STATUS) & command_data_q[3];
+  assign clear_reservation_override = write_enable & (command_address_q == STATUS) & command_data_q[14];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -299,6 +303,17 @@ module register_file (
       if ((protocol_events_q != 3'd0) && (!protocol_error_q || clear_protocol_error)) begin
         error_register_q <= error_word_q;
       end
+    end
+  end
+
+  // The override flag runs on the free clock, because the gated clock can be stopped when a bank is overridden.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reservation_override_q <= 1'b0;
+    end else if (reservation_override) begin
+      reservation_override_q <= 1'b1;
+    end else if (clear_reservation_override) begin
+      reservation_override_q <= 1'b0;
     end
   end
 

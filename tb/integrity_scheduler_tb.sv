@@ -170,12 +170,35 @@ module integrity_scheduler_tb;
 
   // controller holding a bank for a read that has not been accepted
   localparam int RESV_LOW_LIMIT = 16;
+  localparam int HOLD_EPISODES = 8;
+  localparam int BOUNDARY_ATTEMPTS = 4;
+  localparam int BURST = 160;
   bit resv_forever = 0;
   int held_read = -1;
   int held_bit = 0;
   int held_access = 8;
   int resv_low_edges [32] = '{default: 0};
+  int resv_low_limit [32] = '{default: RESV_LOW_LIMIT};
+  int release_window [32] = '{default: -1};
   int resv_releases = 0;
+
+  // The reservation limit as the block holds it. Each bit has the fewest and the most samples that the
+  // block can have counted, which differ only around a core reset, because the specification does not
+  // give the edge at which counting starts again. A bit is taken as clear for certain when even the
+  // fewest reach the limit.
+  int limit_fewest [32] = '{default: 0};
+  int limit_most [32] = '{default: 0};
+  int low_window = 0;
+  bit override_set = 0;
+  bit override_possible = 0;
+  longint override_edges = 0;
+  longint first_masked [32] = '{default: -1};
+  longint boundary_edge [32] = '{default: -1};
+  bit clear_window = 0;
+  bit clear_every = 0;
+  bit clear_any = 0;
+  logic [55:0] watched_job = '0;
+  longint watched_presented = -1;
 
   // demand driver state
   int next_demand = 0;
@@ -249,7 +272,9 @@ module integrity_scheduler_tb;
   logic chk_valid_q [4] = '{default: 1'b0};
   logic chk_ready_q [4] = '{default: 1'b0};
   logic [95:0] chk_job_q [4];
+  logic [31:0] resv_pins [HISTORY];
   logic [31:0] resv_history [HISTORY];
+  logic [31:0] resv_possible [HISTORY];
 
   function automatic int percent();
     return int'($urandom % 100);
@@ -504,6 +529,7 @@ module integrity_scheduler_tb;
       if (outstanding > most_outstanding) most_outstanding = outstanding;
     end
     accounting_add_check(port, job, cycle);
+    if (job == watched_job && watched_presented < 0) watched_presented = cycle;
     if (from_empty && resv_history[(cycle - 1) % HISTORY][job_reservation_bit(job)]) begin
       fail($sformatf("chk%0d job %014h presented at edge %0d for bank %0d reserved at edge %0d",
                      port, job, cycle, job_reservation_bit(job), cycle - 1));
@@ -640,14 +666,82 @@ module integrity_scheduler_tb;
   task automatic limit_reservations();
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       if (dmd_ready !== 1'b0) begin
+        if (resv_low_edges[bit_index] > resv_low_limit[bit_index] && release_window[bit_index] < 0) begin
+          release_window[bit_index] = resv_low_edges[bit_index];
+        end
         resv_low_edges[bit_index] = 0;
       end else if (bank_resv[bit_index]) begin
-        if (!resv_forever && resv_low_edges[bit_index] >= RESV_LOW_LIMIT) begin
+        if (!resv_forever && resv_low_edges[bit_index] >= resv_low_limit[bit_index]) begin
           bank_resv[bit_index] = 1'b0;
-          if (resv_low_edges[bit_index] == RESV_LOW_LIMIT) resv_releases++;
+          if (resv_low_edges[bit_index] == resv_low_limit[bit_index]) resv_releases++;
         end
         resv_low_edges[bit_index]++;
       end
+    end
+  endtask
+
+  function automatic int limit_phase(longint sample);
+    if (core_fall_edge < 0 || sample <= core_fall_edge) return LIMIT_COUNTING;
+    if (sample <= core_fall_edge + 3) return LIMIT_UNSURE;
+    if (core_rise_edge <= core_fall_edge || sample <= core_rise_edge) return LIMIT_HELD;
+    if (sample <= core_rise_edge + 4) return LIMIT_UNSURE;
+    return LIMIT_COUNTING;
+  endfunction
+
+  // The edge that has just passed, with the pins driven for it and dmd_ready as it stood before it.
+  // Runs first in the cycle process, so the presentation check reads the vector of the edge before.
+  task automatic limit_edge();
+    longint sample;
+    int phase;
+    logic [31:0] pins;
+    logic [31:0] cleared;
+    logic [31:0] maybe_cleared;
+    sample = cycle;
+    phase = limit_phase(sample);
+    pins = resv_pins[sample % HISTORY];
+    cleared = '0;
+    maybe_cleared = '0;
+    if (phase == LIMIT_HELD) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        limit_fewest[bit_index] = 0;
+        limit_most[bit_index] = 0;
+      end
+      low_window = 0;
+      override_set = 0;
+      override_possible = 0;
+    end else if (dmd_ready_q !== 1'b0) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (phase == LIMIT_COUNTING && low_window == RESV_LIMIT && pins[bit_index] &&
+            limit_fewest[bit_index] == RESV_LIMIT && boundary_edge[bit_index] < 0) begin
+          boundary_edge[bit_index] = sample;
+        end
+        limit_fewest[bit_index] = 0;
+        limit_most[bit_index] = 0;
+      end
+      low_window = 0;
+    end else begin
+      low_window++;
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (pins[bit_index]) begin
+          maybe_cleared[bit_index] = limit_most[bit_index] >= RESV_LIMIT;
+          cleared[bit_index] = phase == LIMIT_COUNTING && limit_fewest[bit_index] >= RESV_LIMIT;
+          if (limit_most[bit_index] < RESV_LIMIT) limit_most[bit_index]++;
+          if (limit_fewest[bit_index] < RESV_LIMIT) limit_fewest[bit_index]++;
+        end
+        if (phase != LIMIT_COUNTING) limit_fewest[bit_index] = 0;
+        if (cleared[bit_index] && first_masked[bit_index] < 0) first_masked[bit_index] = sample;
+      end
+    end
+    resv_history[sample % HISTORY] = pins & ~maybe_cleared;
+    resv_possible[sample % HISTORY] = pins & ~cleared;
+    if (cleared != 0) begin
+      override_set = 1;
+      override_edges++;
+    end
+    if (maybe_cleared != 0) override_possible = 1;
+    if (clear_window) begin
+      clear_every &= cleared != 0;
+      clear_any |= maybe_cleared != 0;
     end
   endtask
 
@@ -686,12 +780,13 @@ module integrity_scheduler_tb;
       end
     endcase
     limit_reservations();
-    resv_history[(cycle + 1) % HISTORY] = bank_resv;
+    resv_pins[(cycle + 1) % HISTORY] = bank_resv;
 
     drive_results();
   endtask
 
   always @(negedge core_clk) begin
+    limit_edge();
     if (core_switch_pending && cycle >= core_fall_edge + 3) begin
       if (armed) take_transfers();
       core_switch_pending = 0;
@@ -707,8 +802,8 @@ module integrity_scheduler_tb;
     if (armed) begin
       watch_outputs();
       retire_results();
-      if (stall_counting && resv_history[cycle % HISTORY] != 0) begin
-        reservation_log.push_back('{cycle, resv_history[cycle % HISTORY]});
+      if (stall_counting && resv_possible[cycle % HISTORY] != 0) begin
+        reservation_log.push_back('{cycle, resv_possible[cycle % HISTORY]});
       end
       if (mbist_mode && mbist_since < 0) mbist_since = cycle;
       if (!mbist_mode) mbist_since = -1;
@@ -902,6 +997,36 @@ module integrity_scheduler_tb;
     if (response != RESPONSE) fail($sformatf("read of register %02h got response %0d", address, response));
   endtask
 
+  // STATUS outside a memory test: enable, protocol_error and reservation_override as the bench expects.
+  // The override bit must read set if it was set for certain before the read, and clear if it could not
+  // have been set by the end of it.
+  task automatic expect_status(string what);
+    logic [31:0] value;
+    bit set_before;
+    set_before = override_set;
+    reg_read(STATUS, value);
+    if ((value & ~STATUS_RESERVATION_OVERRIDE) != {28'h0, error_sticky, 2'b00, enable_sent}) begin
+      fail($sformatf("%s %08h, expected enable %b and protocol_error %b", what, value, enable_sent, error_sticky));
+    end
+    if (set_before && !value[14]) fail($sformatf("%s %08h: reservation_override clear after a bank was taken as clear", what, value));
+    if (!override_possible && value[14]) fail($sformatf("%s %08h: reservation_override set with no bank over the limit", what, value));
+  endtask
+
+  // Write 1 to clear. The write meets the core at an edge between request and response: an override at
+  // every edge of that span leaves the bit set, and one at some edge of it may.
+  task automatic clear_status(logic [31:0] bits);
+    clear_every = 1;
+    clear_any = 0;
+    clear_window = 1;
+    reg_write(STATUS, bits);
+    clear_window = 0;
+    if (bits[3]) error_sticky = 0;
+    if (bits[14]) begin
+      override_set = clear_every;
+      override_possible = clear_any | override_set;
+    end
+  endtask
+
   task automatic reg_expect(logic [7:0] address, logic [31:0] expected, string what);
     logic [31:0] value;
     reg_read(address, value);
@@ -1011,10 +1136,7 @@ module integrity_scheduler_tb;
     reg_expect(INTEGRITY_FAIL_COUNT, counter_start[INTEGRITY_FAIL_COUNT[4:0]] + 32'(expected_integrity_fails),
                "INTEGRITY_FAIL_COUNT");
     if (expected_integrity_fails > 0) reg_expect(LAST_FAIL, {14'h0, expected_last_fail}, "LAST_FAIL");
-    reg_read(STATUS, value);
-    if (value != {28'h0, error_sticky, 2'b00, enable_sent}) begin
-      fail($sformatf("STATUS %08h, expected enable %b and protocol_error %b", value, enable_sent, error_sticky));
-    end
+    expect_status("STATUS");
     if (error_sticky) reg_expect(ERROR_WORD, {14'h0, expected_error_word}, "ERROR_WORD");
     $display("counters: %0d demands, %0d checks, %0d merges, %0d prefetches, %0d stall cycles at most, %0d protocol errors, %0d engine fails, up to %0d tags outstanding on a port",
              accepted, transferred, jobs_total - checks_total, prefetches_taken, stall_most,
@@ -1267,65 +1389,415 @@ module integrity_scheduler_tb;
     if (reservation_log.size() == 0) fail("no reservation reached the scheduler");
   endtask
 
-  // The controller reserves the bank of a read from the first demand of the burst before it until a few
-  // cycles after the read is accepted. The burst fills that bank's queue behind a skipped head, so
-  // dmd_ready falls with the read still waiting, and only the release at the limit lets the block on.
   task automatic test_reservation_hold();
-    logic [45:0] line;
-    longint episode_start;
+    bit never_release;
+    int hold_low;
+    never_release = $test$plusargs("resv_forever");
+    power_on();
+    program_block(32'(config_mem[CONFIG_CONTROL]));
+    next_demand = 0;
+    hold_episodes(HOLD_EPISODES, never_release, 1, hold_low);
+    boundary_hold(hold_low);
+    override_with_waiting_job();
+    override_every_bank();
+    override_while_idle();
+    override_in_memory_test_mode();
+    override_and_core_reset();
+
+    // the first episodes again, for a controller that never lets go
+    program_block(32'(config_mem[CONFIG_CONTROL]));
+    next_demand = 0;
+    hold_episodes(2, 1, 0, hold_low);
+    $display("reservation limit: %0d edges with a bank taken as clear", override_edges);
+  endtask
+
+  // demands up to a limit, failing on a long time without an accept
+  task automatic run_watched(int limit, inout longint longest_gap);
     longint progress_cycle;
     longint seen;
+    int hang_cycles;
+    hang_cycles = 2000;
+    progress_cycle = cycle;
+    seen = accepted;
+    driver_limit = limit;
+    driver_on = 1;
+    while (next_demand < limit) begin
+      step();
+      if (accepted != seen) begin
+        if (cycle - progress_cycle > longest_gap) longest_gap = cycle - progress_cycle;
+        seen = accepted;
+        progress_cycle = cycle;
+      end else if (cycle - progress_cycle >= hang_cycles) begin
+        fail($sformatf("hang: no demand accepted in %0d cycles, bank %0d held for demand %0d, %0d of %0d accepted",
+                       hang_cycles, held_bit, held_read, accepted, demand_total));
+        finish_bench();
+      end
+    end
+    driver_on = 0;
+  endtask
+
+  // The controller reserves the bank of a read from the first demand of the burst before it until a few
+  // cycles after the read is accepted. The burst fills that bank's queue behind a skipped head, so
+  // dmd_ready falls with the read still waiting. A controller that keeps the limit lets the block on by
+  // its release, and one that never lets go by the block's own limit. hold_low returns the low edges of
+  // the first window in which the controller let go.
+  task automatic hold_episodes(int episodes, bit never_release, bit figures, output int hold_low);
+    logic [45:0] line;
+    longint episode_start;
     longint longest_gap;
     longint start_accepted;
     longint demand_cycles;
+    longint overrides_before;
     int releases_before;
-    int hang_cycles;
-    hang_cycles = 2000;
-    resv_forever = $test$plusargs("resv_forever");
-    power_on();
-    program_block(32'(config_mem[CONFIG_CONTROL]));
+    resv_forever = never_release;
     resv_mode = 3;
     stall_counting = 1;
     longest_gap = 0;
     demand_cycles = 0;
+    hold_low = -1;
     start_accepted = accepted;
-    foreach (marks[episode]) begin
+    for (int episode = 0; episode < episodes; episode++) begin
       held_read = marks[episode];
       line = demand_mem[held_read][45:0];
       held_bit = int'(line[2:0]) * 4 + int'(line[4:3]);
       releases_before = resv_releases;
+      overrides_before = override_edges;
+      release_window[held_bit] = -1;
       episode_start = cycle;
-      progress_cycle = cycle;
-      seen = accepted;
-      driver_limit = held_read + 1;
-      driver_on = 1;
-      while (next_demand <= held_read) begin
-        step();
-        if (accepted != seen) begin
-          if (cycle - progress_cycle > longest_gap) longest_gap = cycle - progress_cycle;
-          seen = accepted;
-          progress_cycle = cycle;
-        end else if (cycle - progress_cycle >= hang_cycles) begin
-          fail($sformatf("hang: no demand accepted in %0d cycles, bank %0d held for demand %0d, %0d of %0d accepted",
-                         hang_cycles, held_bit, held_read, accepted, demand_total));
-          finish_bench();
-        end
-      end
-      driver_on = 0;
+      run_watched(held_read + 1, longest_gap);
       demand_cycles += cycle - episode_start;
-      if (resv_releases == releases_before) begin
-        fail($sformatf("episode %0d: dmd_ready never stayed low for the limit, so the held queue did not fill", episode));
+      if (never_release) begin
+        if (override_edges == overrides_before) fail($sformatf("episode %0d: bank %0d never taken as clear", episode, held_bit));
+      end else begin
+        if (resv_releases == releases_before) begin
+          fail($sformatf("episode %0d: dmd_ready never stayed low for the limit, so the held queue did not fill", episode));
+        end
+        if (override_edges != overrides_before) fail($sformatf("episode %0d: a bank taken as clear under the limit", episode));
       end
       while (cycle < accept_cycle[held_read] + held_access) step();
+      if (hold_low < 0) hold_low = release_window[held_bit];
     end
     held_read = -1;
     resv_mode = 0;
-    $display("FIGURE hold_releases %0d", resv_releases);
-    $display("FIGURE hold_longest_gap_cycles %0d", longest_gap);
-    $display("FIGURE hold_demand_rate %s", format_rate(accepted - start_accepted, demand_cycles));
+    resv_forever = 0;
+    if (figures) begin
+      $display("FIGURE hold_releases %0d", resv_releases);
+      $display("FIGURE hold_longest_gap_cycles %0d", longest_gap);
+      $display("FIGURE hold_demand_rate %s", format_rate(accepted - start_accepted, demand_cycles));
+    end
     wait_drained(4000);
     stall_counting = 0;
     verify_counters(1);
+  endtask
+
+  // A read waits in bank X while a burst into bank Y pulls dmd_ready low. The controller holds X as long
+  // as the limit allows and lets go of Y early, so that dmd_ready rises again. The attempt that counts
+  // ends the window exactly: high at edge 0, low at 1 to 16, high at 17, X held at 1 to 17. X must then
+  // be honoured at every one of those edges, with no override. Y's hold is set from the window of the
+  // attempt before, since a release at edge r brings dmd_ready up a fixed number of edges later.
+  task automatic boundary_hold(int hold_low);
+    int rest;
+    int first;
+    int waiting_bit;
+    int burst_bit;
+    longint longest_gap;
+    longint ready_edge;
+    bit reached;
+    rest = hold_low > RESV_LIMIT ? 2 * RESV_LIMIT - hold_low : RESV_LIMIT / 2;
+    reached = 0;
+    longest_gap = 0;
+    clear_status(STATUS_RESERVATION_OVERRIDE);
+    resv_mode = 2;
+    resv_value = '0;
+    stall_counting = 1;
+    for (int attempt = 0; attempt < BOUNDARY_ATTEMPTS && !reached; attempt++) begin
+      if (rest < 1) rest = 1;
+      if (rest > RESV_LIMIT) rest = RESV_LIMIT;
+      first = marks[HOLD_EPISODES + attempt];
+      waiting_bit = job_reservation_bit(job_mem[4 * first]);
+      burst_bit = job_reservation_bit(job_mem[4 * (first + 1)]);
+      watched_job = job_mem[4 * first];
+      watched_presented = -1;
+      boundary_edge[waiting_bit] = -1;
+      release_window[burst_bit] = -1;
+      resv_low_limit[burst_bit] = rest;
+      resv_value[waiting_bit] = 1'b1;
+      resv_value[burst_bit] = 1'b1;
+      step(4);
+      next_demand = first;
+      gap_left = 0;
+      held_bit = burst_bit;
+      held_read = first + BURST;
+      run_watched(first + BURST + 1, longest_gap);
+      held_read = -1;
+      step(8);
+      resv_value = '0;
+      resv_low_limit[burst_bit] = RESV_LOW_LIMIT;
+      wait_drained(4000);
+      ready_edge = boundary_edge[waiting_bit];
+      if (ready_edge >= 0 && watched_presented > ready_edge - RESV_LIMIT) begin
+        if (watched_presented <= ready_edge + 1) begin
+          fail($sformatf("bank %0d held at edges %0d to %0d, dmd_ready low at the 16 before the last, but its job %014h presented at edge %0d",
+                         waiting_bit, ready_edge - RESV_LIMIT, ready_edge, watched_job, watched_presented));
+        end
+        reached = 1;
+        $display("boundary: bank %0d held at edges %0d to %0d with dmd_ready low at 16 of them, its job presented at edge %0d (attempt %0d, burst bank released after %0d low edges)",
+                 waiting_bit, ready_edge - RESV_LIMIT, ready_edge, watched_presented, attempt, rest);
+      end else begin
+        $display("boundary attempt %0d: burst bank released after %0d low edges, window of %0d", attempt, rest,
+                 release_window[burst_bit]);
+      end
+      if (release_window[burst_bit] > 0) rest += RESV_LIMIT - release_window[burst_bit];
+    end
+    watched_job = '0;
+    resv_mode = 0;
+    if (!reached) fail($sformatf("no hold ended at the edge where dmd_ready rose after 16 low edges in %0d attempts", BOUNDARY_ATTEMPTS));
+    stall_counting = 0;
+    verify_counters(1);
+    if (override_possible) fail("a bank taken as clear in the boundary attempts");
+  endtask
+
+  // A read waits in a held bank. CONTROL.enable is cleared, dmd_ready falls, and the controller keeps the
+  // bank past the limit: the job must be presented at the edge after the 17th low sample, and every
+  // cycle until then is a stall cycle.
+  task automatic override_with_waiting_job();
+    longint latency;
+    longint level0_latency;
+    longint baseline;
+    longint accepted_at;
+    longint masked_edge;
+    longint seen;
+    int index;
+    int reserved_bit;
+    index = marks[HOLD_EPISODES + BOUNDARY_ATTEMPTS];
+    use_gaps = 0;
+    resv_mode = 2;
+    resv_value = '0;
+    baseline = -1;
+    for (int count = 0; count < 2; count++) begin
+      isolated_demand(index, 30, latency, level0_latency);
+      if (baseline < 0) baseline = level0_latency;
+      else if (level0_latency != baseline) fail($sformatf("counter-block job %0d cycles after accept, earlier %0d", level0_latency, baseline));
+      index++;
+    end
+
+    start_counter(STALL_COUNT, 32'h0000_0040);
+    stall_exact = 0;
+    reserved_bit = job_reservation_bit(job_mem[4 * index]);
+    resv_forever = 1;
+    resv_value[reserved_bit] = 1'b1;
+    step(4);
+    first_masked[reserved_bit] = -1;
+    seen = level_present_cycle[0];
+    driver_limit = index + 1;
+    next_demand = index;
+    gap_left = 0;
+    driver_on = 1;
+    while (next_demand <= index) step();
+    driver_on = 0;
+    accepted_at = accept_cycle[index];
+    step(20);
+    reg_write(CONTROL, 32'h0);
+    while (level_present_cycle[0] == seen && cycle < accepted_at + 600) step();
+    masked_edge = first_masked[reserved_bit];
+    if (masked_edge < 0) begin
+      fail($sformatf("bench model: bank %0d never taken as clear while held with dmd_ready low", reserved_bit));
+    end else if (level_present_cycle[0] == seen) begin
+      fail($sformatf("held bank %0d taken as clear at edge %0d, its counter-block job not presented by edge %0d", reserved_bit,
+                     masked_edge, cycle));
+    end else begin
+      if (level_present_cycle[0] != masked_edge + 1) begin
+        fail($sformatf("held bank %0d taken as clear at edge %0d, its counter-block job presented at edge %0d", reserved_bit,
+                       masked_edge, level_present_cycle[0]));
+      end
+      stall_exact += masked_edge + 1 - (accepted_at + baseline);
+      $display("override: bank %0d taken as clear at edge %0d, its job presented at edge %0d, %0d stall cycles", reserved_bit,
+               masked_edge, level_present_cycle[0], stall_exact);
+    end
+    step(30);
+    resv_value = '0;
+    resv_forever = 0;
+    step(4);
+    reg_write(CONTROL, 32'(config_mem[CONFIG_CONTROL]));
+    wait_drained(400);
+    verify_counters();
+    if (!override_set) fail("bank taken as clear, but the bench expects no override");
+    resv_mode = 0;
+  endtask
+
+  // A read waits in each of the 32 banks, all held while dmd_ready is high. CONTROL.enable is cleared and
+  // the controller keeps every bank past the limit, so every job must be presented while all are still
+  // held, and none before the edge after the 17th sample.
+  task automatic override_every_bank();
+    int first;
+    longint masked_edge;
+    longint waited;
+    longint presented_before;
+    first = marks[HOLD_EPISODES + BOUNDARY_ATTEMPTS + 1];
+    resv_mode = 2;
+    resv_forever = 1;
+    resv_value = '1;
+    // STALL_COUNT was last written on a quiet block, so only the cycles from here on are bounded
+    reservation_log.delete();
+    stall_counting = 1;
+    step(4);
+    for (int bank = 0; bank < 32; bank++) first_masked[bank] = -1;
+    next_demand = first;
+    gap_left = 0;
+    run_demands(first + 32);
+    step(20);
+    presented_before = presented;
+    reg_write(CONTROL, 32'h0);
+    for (waited = 0; waited < 600 && !(first_masked[0] >= 0 && accounting_complete()); waited++) step();
+    masked_edge = first_masked[0];
+    for (int bank = 0; bank < 32; bank++) begin
+      if (first_masked[bank] != masked_edge) fail($sformatf("bench model: bank %0d taken as clear at edge %0d, bank 0 at %0d", bank,
+                                                          first_masked[bank], masked_edge));
+    end
+    if (!accounting_complete()) begin
+      fail($sformatf("every bank held past the limit since edge %0d, but jobs still wait at edge %0d", masked_edge, cycle));
+      accounting_report();
+    end
+    $display("override of every bank at edge %0d, %0d jobs presented by edge %0d", masked_edge, presented - presented_before,
+             cycle);
+    resv_value = '0;
+    resv_forever = 0;
+    step(4);
+    reg_write(CONTROL, 32'(config_mem[CONFIG_CONTROL]));
+    wait_drained(400);
+    stall_counting = 0;
+    verify_counters(1);
+    resv_mode = 0;
+  endtask
+
+  // Banks held at edges first_a to last_a and first_b to last_b, counted from an edge with dmd_ready low
+  // and no sample of them since it was last high. CONTROL.enable stays clear, the queues are empty and
+  // the ring is quiet, so the register file's clock is stopped when the override comes.
+  task automatic idle_pattern(logic [31:0] banks, int first_a, int last_a, int first_b, int last_b, bit expected,
+                              int quiet = 100);
+    reg_write(CONTROL, CONTROL_ENABLE);
+    reg_write(CONTROL, 32'h0);
+    step(60);
+    for (int edge_index = 1; edge_index <= 40; edge_index++) begin
+      resv_value = ((edge_index >= first_a && edge_index <= last_a) || (edge_index >= first_b && edge_index <= last_b)) ?
+                   banks : '0;
+      step();
+    end
+    resv_value = '0;
+    step(quiet);
+    if (override_set != expected || override_possible != expected) begin
+      fail($sformatf("bench model: banks %08h held at edges %0d to %0d and %0d to %0d give override %b, the specification %b",
+                     banks, first_a, last_a, first_b, last_b, override_set, expected));
+    end
+    expect_status($sformatf("STATUS after banks %08h held at edges %0d to %0d and %0d to %0d", banks, first_a, last_a,
+                            first_b, last_b));
+    if (expected) clear_status(STATUS_RESERVATION_OVERRIDE);
+  endtask
+
+  task automatic override_while_idle();
+    int bit_index;
+    bit_index = int'($urandom % 32);
+    resv_mode = 2;
+    resv_value = '0;
+    resv_forever = 1;
+    clear_status(STATUS_RESERVATION_OVERRIDE);
+    idle_pattern(32'(1) << bit_index, 1, 17, 0, 0, 1);
+    expect_status("STATUS after reservation_override was cleared");
+    idle_pattern(32'(1) << bit_index, 1, 8, 21, 30, 1);
+    idle_pattern(32'(1) << ((bit_index + 7) % 32), 1, 20, 0, 0, 1);
+
+    // every bank at once within the limit, and each alone one sample over it after a gap
+    idle_pattern('1, 1, 16, 0, 0, 0);
+    idle_pattern('1, 1, 8, 21, 28, 0);
+    for (int bank = 0; bank < 32; bank++) idle_pattern(32'(1) << bank, 1, 8, 21, 29, 1, 10);
+
+    // each sticky bit clears alone
+    resv_value[bit_index] = 1'b1;
+    step(20);
+    resv_value[bit_index] = 1'b0;
+    inject_result(1, {8'h00, 2'd1, 6'd33});
+    step(20);
+    expect_status("STATUS with both sticky bits set");
+    clear_status(STATUS_PROTOCOL_ERROR);
+    expect_status("STATUS after protocol_error was cleared");
+    inject_result(2, {8'h3C, 2'd2, 6'd9});
+    step(20);
+    clear_status(STATUS_RESERVATION_OVERRIDE);
+    expect_status("STATUS after reservation_override was cleared");
+    clear_status(STATUS_PROTOCOL_ERROR);
+
+    // an override at every edge of the clearing write keeps the bit
+    resv_value[bit_index] = 1'b1;
+    step(20);
+    clear_status(STATUS_RESERVATION_OVERRIDE);
+    if (!override_set) fail("bench model: bank held past the limit through a clear, but no override at every edge");
+    expect_status("STATUS after a clear while a bank was held past the limit");
+    resv_value[bit_index] = 1'b0;
+    step(4);
+
+    // kept through a ring reset
+    ring_reset(4);
+    ring_after_reset();
+    expect_status("STATUS after a ring reset");
+    clear_status(STATUS_RESERVATION_OVERRIDE);
+    expect_status("STATUS after reservation_override was cleared");
+    resv_forever = 0;
+  endtask
+
+  // With mbist_mode high dmd_ready is low even with CONTROL.enable set, and the count goes on as before.
+  // The core reset that follows ends the mode.
+  task automatic override_in_memory_test_mode();
+    int bit_index;
+    bit_index = int'($urandom % 32);
+    resv_mode = 2;
+    resv_value = '0;
+    resv_forever = 1;
+    reg_write(CONTROL, CONTROL_ENABLE);
+    mbist_mode = 1'b1;
+    step(10);
+    resv_value[bit_index] = 1'b1;
+    step(RESV_LIMIT);
+    resv_value[bit_index] = 1'b0;
+    step(20);
+    if (override_possible) fail("bench model: override from 16 samples with mbist_mode high");
+    expect_status("STATUS after 16 samples with mbist_mode high");
+    resv_value[bit_index] = 1'b1;
+    step();
+    resv_value[bit_index] = 1'b0;
+    step(20);
+    if (!override_set) fail("bench model: no override from 17 samples with mbist_mode high");
+    expect_status("STATUS after 17 samples with mbist_mode high");
+    mbist_mode = 1'b0;
+    reg_write(CONTROL, 32'h0);
+    resv_forever = 0;
+  endtask
+
+  // Every bank stays held through a core reset and for the 16 edges after its rise, which a controller
+  // may do. The reset clears the status bit and the counts, so the block must not take a bank as clear;
+  // six more samples then reach the limit.
+  task automatic override_and_core_reset();
+    resv_mode = 2;
+    resv_forever = 1;
+    resv_value = '1;
+    step(30);
+    if (!override_set) fail("bench model: banks held past the limit, but no override");
+    core_reset(16);
+    while (cycle < core_rise_edge + 15) step();
+    resv_value = '0;
+    step(20);
+    if (override_possible) fail("bench model: override possible from 16 samples after a core reset");
+    expect_status("STATUS after a core reset with every bank held through it");
+    resv_value = '1;
+    step(6);
+    resv_value = '0;
+    step(20);
+    if (!override_set) fail("bench model: no override from 22 samples after a core reset");
+    expect_status("STATUS after the bank reached the limit after a core reset");
+    verify_counters();
+    clear_status(STATUS_RESERVATION_OVERRIDE);
+    expect_status("STATUS after reservation_override was cleared");
+    resv_forever = 0;
+    resv_mode = 0;
   endtask
 
   // two passes, the second from a core reset with the next seed, so that its phases start on other ports
@@ -2318,7 +2790,11 @@ module integrity_scheduler_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    for (int index = 0; index < HISTORY; index++) resv_history[index] = '0;
+    for (int index = 0; index < HISTORY; index++) begin
+      resv_pins[index] = '0;
+      resv_history[index] = '0;
+      resv_possible[index] = '0;
+    end
     for (int port = 0; port < 4; port++) last_timestamp[port] = 0;
     for (int level = 0; level < 4; level++) level_present_cycle[level] = -1;
     load_case(case_name);

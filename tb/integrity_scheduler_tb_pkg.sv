@@ -61,6 +61,13 @@ package integrity_scheduler_tb_pkg;
   localparam logic [31:0] STATUS_MBIST_DONE = 32'h2;
   localparam logic [31:0] STATUS_MBIST_FAIL = 32'h4;
   localparam logic [31:0] STATUS_PROTOCOL_ERROR = 32'h8;
+  localparam logic [31:0] STATUS_RESERVATION_OVERRIDE = 32'h4000;
+
+  // reservation limit held by the block, and how sure the bench is of a count at an edge
+  localparam int RESV_LIMIT = 16;
+  localparam int LIMIT_COUNTING = 0;
+  localparam int LIMIT_UNSURE = 1;
+  localparam int LIMIT_HELD = 2;
 
   localparam int RESULT_RETIRE = 0;
   localparam int RESULT_PROTOCOL_ERROR = 1;

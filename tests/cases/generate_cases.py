@@ -227,7 +227,7 @@ def build_cases(rng, seed):
     return cases
 
 
-def reservation_hold_case(rng, episodes=8, burst=160):
+def reservation_hold_case(rng, episodes=8, burst=160, boundary_attempts=4, isolated=8):
     # A burst of demands whose counter blocks all fall into one bank, then the read that the controller
     # holds that bank for. Its data line has the same low five bits, so it names the same bank, and the
     # mark before it tells the testbench which read that is.
@@ -241,7 +241,43 @@ def reservation_hold_case(rng, episodes=8, burst=160):
         case.mark()
         line = random_line(rng, case, distinct=False)
         case.add((line & ~31) | bank_bits, 0, rng)
+
+    # Attempts at a hold that ends exactly at the edge where dmd_ready rises. Each starts with a read whose
+    # counter block waits in bank X, whose other jobs leave neither X's queue nor the burst's, and then a
+    # burst into bank Y of another queue that pulls dmd_ready low.
+    for _ in range(boundary_attempts):
+        case.mark()
+        waiting_bits = rng.getrandbits(5)
+        while True:
+            burst_bits = rng.getrandbits(5)
+            if burst_bits & 7 != waiting_bits & 7:
+                break
+        case.add(waiting_read(rng, case, waiting_bits, {waiting_bits & 7, burst_bits & 7}), 0, rng)
+        for _ in range(burst):
+            line = random_line(rng, case, distinct=False)
+            page = ((line >> 6) & ~31) | ((burst_bits - case.bases[0]) & 31)
+            case.add((page << 6) | (line & 63), 0, rng)
+
+    # isolated reads for the counter block's latency and for a hold past the limit with enable clear
+    case.mark()
+    random_traffic(case, rng, isolated, distinct=True)
+
+    # a read whose counter block waits in each of the 32 banks
+    case.mark()
+    for bank_bits in range(32):
+        line = random_line(rng, case, distinct=False)
+        page = ((line >> 6) & ~31) | ((bank_bits - case.bases[0]) & 31)
+        case.add((page << 6) | (line & 63), 0, rng)
     return case
+
+
+def waiting_read(rng, case, bank_bits, kept_out):
+    while True:
+        line = random_line(rng, case, distinct=True)
+        page = ((line >> 6) & ~31) | ((bank_bits - case.bases[0]) & 31)
+        groups = [bank_group_of(node_address(level, page, case.bases)) for level in range(1, 4)]
+        if not kept_out & set(groups):
+            return (page << 6) | (line & 63)
 
 
 def add_mixed_traffic(case, rng, count):
