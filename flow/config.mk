@@ -2,7 +2,7 @@ export DESIGN ?= integrity_scheduler
 export FILTER_ENTRIES ?= 32
 export FLOW_OUT ?= build/flow
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-export THREADS := 8
+export THREADS := 12
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

@@ -37,6 +37,12 @@ module demand_frontend (
   logic [1:0]       slice_count_next;
   logic             ready_next;
 
+  logic             held;
+  logic             base_stale_q;
+  logic             base_load;
+  logic             base_stale_next;
+  logic [3:0][45:0] base_q;
+
   logic             source_valid;
   logic [39:0]      page;
   logic [3:0][45:0] base;
@@ -127,8 +133,33 @@ module demand_frontend (
     end
   end
 
+  // bases of acceptance
+  // the address stage reads the front end's own copy of the four bases. the bases can change only while
+  // accept_enable is low (the register file refuses base writes while enable is set, and accept_enable
+  // follows enable one cycle later), which marks the copy stale. the copy is loaded once accept_enable is
+  // back and the pin register and the input slice hold no demand, and no demand is accepted while it is
+  // stale, so every demand is derived from the bases in force at its acceptance.
+  assign held = pin_valid_q | (slice_count_q != 2'd0);
+  assign base_load = base_stale_q & accept_enable & ~held;
+  assign base_stale_next = (base_stale_q | ~accept_enable) & ~base_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_stale_q <= 1'b1;
+    end else begin
+      base_stale_q <= base_stale_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (base_load) begin
+      base_q <= {l3_base, l2_base, l1_base, ctr_base};
+    end
+  end
+
   // ready for the next cycle
-  assign ready_next = accept_enable & ((slice_count_next == 2'd0) | ((slice_count_next == 2'd1) & ~accept));
+  assign ready_next = accept_enable & ~base_stale_next &
+                      ((slice_count_next == 2'd0) | ((slice_count_next == 2'd1) & ~accept));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,10 +175,7 @@ module demand_frontend (
   assign source_valid = (slice_count_q != 2'd0) | pin_valid_q;
   assign page = (slice_count_q != 2'd0) ? slice_page_q[0] : pin_page_q;
 
-  assign base[0] = ctr_base;
-  assign base[1] = l1_base;
-  assign base[2] = l2_base;
-  assign base[3] = l3_base;
+  assign base = base_q;
   assign offset[0] = {6'd0, page};
   assign offset[1] = {9'd0, page[39:3]};
   assign offset[2] = {12'd0, page[39:6]};
