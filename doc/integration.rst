@@ -217,9 +217,12 @@ Ports and timing models
    * - ``ring_*``
      - south
      - 2.5 ns (50%)
-   * - ``scan_*``, ``test_mode``, ``mbist_mode``
+   * - ``scan_in``, ``scan_out``
      - south
-     - 50% of the clock's period
+     - 50% of the shift clock's period
+   * - ``scan_en``, ``test_mode``, ``mbist_mode``
+     - south
+     - static in every mode, not timed
 
 An input may arrive as late as its group's budget after the clock edge at
 the block's registers, and may change right at that edge. An output is valid
@@ -259,9 +262,10 @@ The channel controller's address map must use the same bits, since
 ``bank_resv`` names banks by them.
 
 The check ports run at one check per cycle each as long as an engine's round
-trip, from a check's presentation to its result at the block's pin, stays
-below 64 core cycles (71 ns). Each port has 64 tags. A longer round trip
-lowers that port's rate to 64 checks per round trip.
+trip, from a check's presentation to its result at the block's pin, is at
+most 60 core cycles (66.7 ns). A tag is used again four cycles after its
+result, so a round trip of R cycles gives a port 64 checks in every R + 4
+cycles.
 
 Resets
 ------

@@ -189,7 +189,9 @@ Check job ``chkN_job``
    * - 63:56
      - tag: bits 63:62 are the port number N, bits 61:56 the index within the port's pool
    * - 95:64
-     - issue time stamp: the value of the free-running 32-bit core cycle count when the job was granted
+     - issue time stamp: the value of the free-running 32-bit core cycle count when the job was granted;
+       the count is cleared by a core reset: 0 in the cycle after the second or third ``core_clk`` edge
+       after the rise of ``core_rst_n``
 
 Result ``resN_data``
 ~~~~~~~~~~~~~~~~~~~~
@@ -250,8 +252,9 @@ accepts one demand per cycle and issues four checks per cycle.
 Check issue
 -----------
 
-Each cycle the scheduler grants up to four of the eight queue heads. A head
-is eligible when its queue holds a job, its bank's bit is clear in the
+Each cycle the scheduler grants up to four of the eight queue heads. A
+queue's head is the oldest job of its head FIFO, which a job enters four
+cycles after its demand's acceptance at the earliest. A head is eligible when its queue holds a job, its bank's bit is clear in the
 registered reservation vector, ``mbist_mode`` is low, and a check port with
 a free output-slice entry and a free tag is available. Grants rotate their
 starting queue so that, while all four ports are free and the same E heads
@@ -343,8 +346,9 @@ counted, also when several ports have one in the same cycle, and then
 ``ERROR_WORD`` captures the lowest-numbered of those ports and ``LAST_FAIL``
 the highest-numbered.
 
-Results are ignored while the core is in reset and in the cycle in which
-the reset ends. The engines share the core reset, so no result for a tag
+Results are ignored while the core is in reset. Results captured at the
+first three ``core_clk`` edges after the rise of ``core_rst_n`` are ignored,
+and at the fourth may be. The engines share the core reset, so no result for a tag
 issued before a core reset arrives after it (an integration rule).
 
 Prefetch
@@ -360,7 +364,7 @@ Regions interleave over the two pattern-table SRAMs by ``r[0]``, indexed by
 front of the table.
 
 Training. A demand whose offset equals the entry's last offset changes
-nothing. Otherwise ``d = o - last`` (from -63 to 63):
+nothing but makes the entry the most recently used. Otherwise ``d = o - last`` (from -63 to 63):
 
 * if ``d == d1``, confidence increments (saturating at 3) and the predicted
   delta is ``d``;
@@ -377,10 +381,11 @@ its offset as last offset, deltas 0 and confidence 0, and no prediction.
 
 Table access. A demand that misses the four registers looks its region up
 in the SRAM selected by ``r[0]``. The least recently used register entry is
-written back to its own SRAM when it is replaced. A write-back that meets a
+written back to its own SRAM when it is replaced. The write-back is made in
+the cycle after the miss that replaces the entry. A write-back that meets a
 lookup on the same SRAM in the same cycle is dropped, so that region's
-training is lost. Observations that arrive while the prefetcher is busy with
-an earlier miss on the same region are dropped. The prefetcher never holds
+training is lost. A demand of a region accepted one or two cycles after a
+demand that missed on that region is not observed. The prefetcher never holds
 the demand path.
 
 After a core reset the prefetcher writes every entry of both tables invalid,
@@ -393,13 +398,15 @@ previous cycle. A match drops the candidate. Otherwise the candidate is
 inserted, replacing the oldest entry, and loaded into the prefetch output
 slice; if that slice is full, the candidate is dropped and not inserted. An
 entry lives for ``FILTER_LIFETIME * 16`` to ``FILTER_LIFETIME * 16 + 15``
-core cycles after its insertion. A demand whose counter-block page matches a
+core cycles after its insertion. An entry keeps the lifetime in force at its
+insertion. A demand whose counter-block page matches a
 live entry counts one prefetch hit (``PREFETCH_HIT_COUNT``).
 
 Prefetches are issued only while ``CONTROL.enable`` and
 ``CONTROL.prefetch_enable`` are set and ``mbist_mode`` is low. A prefetch
 that is already in the output slice when ``CONTROL.enable`` or
-``CONTROL.prefetch_enable`` is cleared is still presented.
+``CONTROL.prefetch_enable`` is cleared is still presented. Training does not
+depend on ``prefetch_enable``.
 
 Control ring
 ------------
@@ -444,15 +451,17 @@ A write to an address that is not writable, a read of an unmapped address,
 and a write to a base register while ``CONTROL.enable`` is set each get an
 error response and change nothing. While the core is in reset, the node
 answers each request for it with an error response without starting a
-transfer. A request that the node registers at the first ``ring_clk`` edge
-after the rise of ``core_rst_n`` may also get an error response.
+transfer. A request that the node registers at one of the first two
+``ring_clk`` edges after the rise of ``core_rst_n`` may also get an error
+response.
 
 Registers
 ---------
 
 Registers are 32 bits wide, in the core domain, and reset by the core
 reset. Counters are 32 bits, wrap, and can be written; a ring write and an
-increment in the same cycle leave the written value.
+increment in the same cycle leave the written value. Unused bits read as
+zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +580,9 @@ synchronously on the registers behind them.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring node returns to idle and drops its request and any frame in
-       flight; ``ring_out_valid`` is low; ``ring_in_valid`` is ignored; core
+       flight; ``ring_out_valid`` is low; ``ring_in_valid`` is ignored, and
+       frames at the first two ``ring_clk`` edges after the rise are ignored,
+       and at the third may be; core
        registers keep their values and a transfer that the core had started
        is completed on the core side and discarded
 
@@ -613,5 +624,6 @@ Test modes
 The memory test runs one March C- sequence (up w0; up r0 w1; up r1 w0; down
 r0 w1; down r1 w0; down r0) on all ten SRAMs in parallel, over 256 addresses
 for the pattern tables and 128 for the queues. ``mbist_done`` rises when all
-have finished. A core reset is required after a test before functional
+have finished, 2,567 core cycles after the write of ``mbist_start`` takes
+effect. A core reset is required after a test before functional
 traffic.

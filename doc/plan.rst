@@ -263,11 +263,13 @@ free-running 32-bit cycle count at the grant.
 Tag pools. A port issues at most one check per cycle, so by Little's law its
 outstanding tags equal its issue rate times the engine round trip, which
 runs from the cycle a check is presented to the capture of its result. The
-64 tags of a port sustain one check per cycle as long as the round trip
-stays below 64 core cycles (71 ns). This is an assumption about the
-engines: the DRAM read of the node, with the controller's queueing, plus the
-MAC computation. A longer round trip limits a port to 64 checks per round
-trip, and grants then go to the ports with free tags.
+64 tags of a port sustain one check per cycle as long as the round trip is
+at most 60 core cycles (66.7 ns), since a tag is used again four cycles
+after its result (capture, retirement, the next-tag register and the grant).
+This is an assumption about the engines: the DRAM read of the node, with the
+controller's queueing, plus the MAC computation. A round trip of R cycles
+limits a port to 64 checks in every R + 4 cycles, and grants then go to the
+ports with free tags.
 
 Results. ``resN_valid`` and ``resN_data`` are captured in registers beside
 the east pins. Results have no ready, so the valid bits run on the free
@@ -374,15 +376,18 @@ and hold are signed off at SS (0.63 V, 100 C) and TT, and hold also at FF,
 with extracted parasitics and 5% OCV.
 
 Port timing. A west port leaves 445 ps of the period outside the block, an
-east port 555 ps, a ring port 2.5 ns and a test port half the period of its
-clock. A west input thus has 636 ps from its pin to its capture register
-(1.111 ns less 445 ps and 30 ps of uncertainty), and an east input 526 ps.
-The budgets refer to the clock at the block's pin, so the ``core_clk``
-insertion delay adds to each output path and must be matched by hold delay
-on each input. With a tree 300 ps deep at SS, a west output has 336 ps left
-for clock-to-output and the wire to its pin, and an east output 226 ps.
-Output registers therefore sit at their pins, and the tree is built no
-deeper than that. ``chkN_ready`` and ``pf_ready`` drive the load enables of
+east port 555 ps, a ring port 2.5 ns, and ``scan_in`` and ``scan_out`` half
+the shift clock's period. ``scan_en``, ``test_mode`` and ``mbist_mode`` are
+static in every mode and not timed. A west input thus has 636 ps from its
+pin to its capture register (1.111 ns less 445 ps and 30 ps of
+uncertainty), and an east input 526 ps.
+Every port delay is set from the register nearest the mean arrival of the
+built tree (Integration notes, section Clocks), so the ``core_clk``
+insertion delay, 517 to 602 ps at SS in run r21, moves the reference of the
+budgets and is not taken from them. An output has the same time as an input
+of its group for clock-to-output and the wire to its pin, less its
+register's lateness against the mean arrival, so output registers sit at
+their pins. ``chkN_ready`` and ``pf_ready`` drive the load enables of
 their output slices within the same budget, with the capture clock's
 insertion in their favour.
 
@@ -415,7 +420,8 @@ insertion in their favour.
      - held stable by the handshake, maximum delay one core period
    * - ``mbist_mode``
      - pin, ``core_clk``
-     - ``sync_2ff`` in the top, changed only while the block is idle
+     - none: static, changed only while the block is idle, with a core reset
+       after each memory test
    * - ``test_mode``, ``scan_en``
      - pins
      - constant in each mode (case analysis), no synchronizer
@@ -551,9 +557,8 @@ comes from one of them.
 
 The coarse gates see the clock early, by the insertion delay below them,
 while the wake logic is launched from unit registers at the leaves. The path
-into ``gate_enable_q`` loses that difference (about 250 ps for a tree 300 ps
-deep) and the wire from the unit to the gate cluster (up to about 100 um, 70
-ps), which leaves about 650 ps at SS. ``wake`` is therefore a shallow OR of
+into ``gate_enable_q`` loses that difference and the wire from the unit to
+the gate cluster (up to about 100 um, 70 ps). ``wake`` is therefore a shallow OR of
 valid bits and pin registers. The path from ``gate_enable_q`` to its gate is
 short and launched and captured at the root.
 
@@ -856,8 +861,8 @@ read or write, address, data bit and expected bit. Each wrapper registers
 the bus before its SRAM, which gives the bus a full cycle to cross the die,
 delays the expected bit by its read latency, compares the whole word and
 keeps a sticky fail flag, so only ten flags return. The test takes ten
-operations per address, 2,560 cycles and a few for the pipeline, about
-2.9 us. While ``mbist_active`` is high all coarse gates are open and each
+operations per address, 2,560 cycles, and ``mbist_done`` rises 2,567 core
+cycles after the write of ``mbist_start`` takes effect, about 2.9 us. While ``mbist_active`` is high all coarse gates are open and each
 wrapper's SRAM gate follows the test's accesses. Reads and writes are never
 issued in the same cycle, so a queue SRAM is not read and written at one
 address together. The test is started by ``CONTROL.mbist_start`` in the
@@ -1043,8 +1048,7 @@ Known risks
 #. The queue read paths and the check buses cross the macro rows and compete
    with the grid straps for M5 to M7.
 #. The coarse gates meet an early clock at 900 MHz while the gated trunks
-   must still hold 80 ps of skew, and the tree depth also limits the output
-   budgets.
+   must still hold 80 ps of skew.
 #. The 2.4% IR limit at about 2 W/mm2 with one bump per rail every
    5,000 um2.
 #. The SRAM views have typical timing only and carry a 10% derate, so every
@@ -1054,4 +1058,4 @@ Known risks
 #. Staging buffers, merge candidates and the filter hold over half of the
    estimated flops. If the first synthesis is well above the cell estimate,
    the staging depth can drop to six (hold rate 1.8e-4).
-#. The tag pools assume an engine round trip below 64 core cycles.
+#. The tag pools assume an engine round trip of at most 60 core cycles.
