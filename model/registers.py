@@ -64,6 +64,16 @@ def base_words(base):
     return (base & 0xFFFFFFFF, (base >> 32) & 0x3FFF)
 
 
+def base_writes(bases):
+    """Ring writes (address, data) that set the four bases, low word first."""
+    writes = []
+    for level, base in enumerate(bases):
+        low, high = base_words(base)
+        writes.append((BY_NAME["CTR_BASE_LO"].address + 2 * level, low))
+        writes.append((BY_NAME["CTR_BASE_HI"].address + 2 * level, high))
+    return writes
+
+
 class RegisterFile:
     """Ring-visible behaviour of the register file in the core domain."""
 

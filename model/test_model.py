@@ -8,10 +8,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from accounting import AccountingError, MergeAccounting, RunRecord, stall_bound  # noqa: E402
+from demands import DemandPath  # noqa: E402
 from fields import demand_jobs, job_fields, node_address, reservation_bit  # noqa: E402
 from prefetch import InflightFilter, PatternEntry, PrefetchModel, train  # noqa: E402
 from registers import (ERROR_RESPONSE, READ_REQUEST, RESPONSE, STATUS_PROTOCOL_ERROR,  # noqa: E402
-                       STATUS_RESERVATION_OVERRIDE, WRITE_REQUEST, RegisterFile)
+                       STATUS_RESERVATION_OVERRIDE, WRITE_REQUEST, RegisterFile, base_writes)
 from reservations import LIMIT, ReservationLimit  # noqa: E402
 from results import PROTOCOL_ERROR, RETIRE, Scoreboard  # noqa: E402
 
@@ -116,11 +117,42 @@ class RegisterTest(unittest.TestCase):
         registers.reset()
         self.assertEqual(registers.read(0x01)[1], 0)
 
+    def test_base_writes(self):
+        registers = RegisterFile()
+        bases = [0x2AB_CDEF_0123, 1, 0x3FFF_FFFF_FFFF, 0]
+        self.assertEqual([registers.write(address, data) for address, data in base_writes(bases)], [RESPONSE] * 8)
+        self.assertEqual(registers.bases(), bases)
+
     def test_unmapped_and_read_only(self):
         registers = RegisterFile()
         self.assertEqual(registers.read(0x0B)[0], ERROR_RESPONSE)
         self.assertEqual(registers.write(0x16, 1), ERROR_RESPONSE)
         self.assertEqual(registers.read(0x0A), (RESPONSE, 0x40))
+
+
+class BaseRewriteTest(unittest.TestCase):
+    LINE = (0o1234567 << 6) | 5
+
+    def test_held_demand_keeps_the_bases_of_its_acceptance(self):
+        registers = RegisterFile()
+        for address, data in base_writes(BASES):
+            registers.write(address, data)
+        registers.write(0x00, 3)
+        path = DemandPath(registers)
+        held = path.accept(self.LINE)
+        self.assertEqual(registers.write(0x02, 0), ERROR_RESPONSE)
+        registers.write(0x00, 0)
+        with self.assertRaises(ValueError):
+            path.accept(self.LINE)
+        rewritten = [base + 0x100_0000 for base in BASES]
+        self.assertEqual([registers.write(address, data) for address, data in base_writes(rewritten)], [RESPONSE] * 8)
+        registers.write(0x00, 3)
+        later = path.accept(self.LINE)
+        self.assertEqual(path.jobs, [held, later])
+        self.assertEqual([job_fields(word)["node"] for word in held],
+                         [0x1000_0000 + 0o1234567, 0x2000_0000 + 0o123456, 0x3000_0000 + 0o12345, 0x4000_0000 + 0o1234])
+        self.assertEqual([job_fields(word)["node"] for word in later],
+                         [0x1100_0000 + 0o1234567, 0x2100_0000 + 0o123456, 0x3100_0000 + 0o12345, 0x4100_0000 + 0o1234])
 
 
 class ReservationLimitTest(unittest.TestCase):
