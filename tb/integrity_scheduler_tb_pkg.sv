@@ -4,7 +4,7 @@ package integrity_scheduler_tb_pkg;
 
   localparam int MAX_DEMANDS = 8192;
   localparam int MAX_PREFETCHES = 4096;
-  localparam int CONFIG_WORDS = 32;
+  localparam int CONFIG_WORDS = 37;
   localparam int REGISTER_COUNT = 20;
   localparam int HISTORY = 1024;
 
@@ -23,6 +23,8 @@ package integrity_scheduler_tb_pkg;
   localparam int CONFIG_RESET = 29;
   localparam int CONFIG_PREFETCHES_BEFORE_RESET = 30;
   localparam int CONFIG_HOLD_ALL = 31;
+  localparam int CONFIG_REWRITE = 32;
+  localparam int CONFIG_REWRITE_BASES = 33;
 
   localparam int PREFETCH_NONE = 0;
   localparam int PREFETCH_EXACT = 1;
