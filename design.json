@@ -47,7 +47,8 @@
       "+test=prefetch",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=errors +seed=7",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=base_rewrite +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

@@ -128,6 +128,8 @@ module integrity_scheduler_tb;
   int demand_total;
   int prefetch_mode;
   logic [45:0] bases [4];
+  int rewrite_index;
+  logic [45:0] rewrite_bases [4];
   int marks [$];
 
   task automatic load_case(string name);
@@ -145,6 +147,8 @@ module integrity_scheduler_tb;
       finish_bench();
     end
     for (int level = 0; level < 4; level++) bases[level] = config_mem[CONFIG_BASES + level][45:0];
+    rewrite_index = int'(config_mem[CONFIG_REWRITE]);
+    for (int level = 0; level < 4; level++) rewrite_bases[level] = config_mem[CONFIG_REWRITE_BASES + level][45:0];
     prefetch_mode = int'(config_mem[CONFIG_PREFETCH_MODE]);
     for (int index = 0; index < int'(config_mem[CONFIG_MARK_COUNT]); index++) begin
       marks.push_back(int'(config_mem[CONFIG_MARKS + index]));
@@ -205,6 +209,7 @@ module integrity_scheduler_tb;
   int offered_index = -1;
   int gap_left = 0;
   longint accept_cycle [MAX_DEMANDS];
+  int accepted_demands [$];
 
   // reset tracking
   bit armed = 0;
@@ -248,6 +253,8 @@ module integrity_scheduler_tb;
   int most_outstanding = 0;
   longint level_present_cycle [4];
   longint group_presentations [8];
+  int presentations [logic [55:0]];
+  longint first_presented [logic [55:0]];
 
   // merge accounting, per bank group and level
   run_t lanes [8][4][$];
@@ -325,6 +332,42 @@ module integrity_scheduler_tb;
     return run.checks >= 1 && run.last_check >= run.last_accept;
   endfunction
 
+  // A demand's job under the bases before or after the rewrite of a case, to name a check that was
+  // derived from the wrong ones.
+  function automatic logic [55:0] job_under(int index, int level, bit after);
+    logic [39:0] page;
+    logic [45:0] base;
+    logic [45:0] node;
+    page = demand_mem[index][45:6];
+    base = after ? rewrite_bases[level] : bases[level];
+    node = base + 46'(page >> (3 * level));
+    return {node[4:3], node[2:0], 3'(page >> (3 * level)), 2'(level), node};
+  endfunction
+
+  function automatic string rewrite_side(bit before_rewrite);
+    if (before_rewrite) return "before";
+    return "after";
+  endfunction
+
+  function automatic string misplaced(logic [55:0] job);
+    if (rewrite_index == 0) return "";
+    foreach (accepted_demands[entry]) begin
+      int index;
+      bit accepted_before;
+      index = accepted_demands[entry];
+      accepted_before = index < rewrite_index;
+      for (int level = 0; level < 4; level++) begin
+        if (job_under(index, level, accepted_before) == job) begin
+          return $sformatf({"; it is demand %0d's level %0d node under the bases %s the rewrite, but the demand ",
+                            "was accepted %s it (edge %0d), so its node is %012h"}, index, level,
+                           rewrite_side(!accepted_before), rewrite_side(accepted_before), accept_cycle[index],
+                           job_mem[4 * index + level][45:0]);
+        end
+      end
+    end
+    return "";
+  endfunction
+
   task automatic accounting_add_check(int port, logic [55:0] job, longint when);
     int group;
     int level;
@@ -339,8 +382,8 @@ module integrity_scheduler_tb;
         return;
       end
       if (lanes[group][level].size() < 2 || lanes[group][level][1].job != job) begin
-        fail($sformatf("chk%0d job %014h (queue %0d level %0d) matches no waiting job of an accepted demand",
-                       port, job, group, level));
+        fail($sformatf("chk%0d job %014h (queue %0d level %0d) matches no waiting job of an accepted demand%s",
+                       port, job, group, level, misplaced(job)));
         return;
       end
       if (!run_covered(lanes[group][level][0])) begin
@@ -350,8 +393,8 @@ module integrity_scheduler_tb;
       end
       void'(lanes[group][level].pop_front());
     end else if (lanes[group][level].size() < 1 || lanes[group][level][0].job != job) begin
-      fail($sformatf("chk%0d job %014h (queue %0d level %0d) matches no waiting job of an accepted demand",
-                     port, job, group, level));
+      fail($sformatf("chk%0d job %014h (queue %0d level %0d) matches no waiting job of an accepted demand%s",
+                     port, job, group, level, misplaced(job)));
       return;
     end
     if (lanes[group][level][0].order != runs_started[group]) begin
@@ -457,6 +500,9 @@ module integrity_scheduler_tb;
       end
     end
     for (int group = 0; group < 8; group++) group_presentations[group] = 0;
+    accepted_demands.delete();
+    presentations.delete();
+    first_presented.delete();
   endtask
 
   task automatic accept_demand();
@@ -465,6 +511,7 @@ module integrity_scheduler_tb;
       return;
     end
     accept_cycle[offered_index] = cycle;
+    accepted_demands.push_back(offered_index);
     for (int level = 0; level < 4; level++) accounting_add_job(job_mem[4 * offered_index + level], cycle);
     accepted++;
     next_demand = offered_index + 1;
@@ -518,6 +565,11 @@ module integrity_scheduler_tb;
     last_present_cycle = cycle;
     level_present_cycle[job_level(job)] = cycle;
     group_presentations[job_group(job)]++;
+    if (!presentations.exists(job)) begin
+      presentations[job] = 0;
+      first_presented[job] = cycle;
+    end
+    presentations[job]++;
     if (int'(tag[7:6]) != port) fail($sformatf("chk%0d tag %02h carries port %0d", port, tag, tag[7:6]));
     if (tag_busy[port][tag[5:0]]) fail($sformatf("chk%0d tag %02h presented while outstanding", port, tag));
     tag_busy[port][tag[5:0]] = 1;
@@ -1035,11 +1087,15 @@ module integrity_scheduler_tb;
   endtask
 
   // bring-up and checks shared by the tests
-  task automatic program_block(logic [31:0] control);
+  task automatic write_bases(logic [45:0] values [4]);
     for (int level = 0; level < 4; level++) begin
-      reg_write(CTR_BASE_LO + 8'(2 * level), bases[level][31:0]);
-      reg_write(CTR_BASE_LO + 8'(2 * level + 1), {18'h0, bases[level][45:32]});
+      reg_write(CTR_BASE_LO + 8'(2 * level), values[level][31:0]);
+      reg_write(CTR_BASE_LO + 8'(2 * level + 1), {18'h0, values[level][45:32]});
     end
+  endtask
+
+  task automatic program_block(logic [31:0] control);
+    write_bases(bases);
     if (config_mem[CONFIG_LIFETIME][7:0] != 8'h40) reg_write(FILTER_LIFETIME, {24'h0, config_mem[CONFIG_LIFETIME][7:0]});
     // the prefetcher clears its tables for 256 cycles after a core reset and drops observations meanwhile
     while (cycle < core_rise_edge + 300) step();
@@ -2782,6 +2838,116 @@ module integrity_scheduler_tb;
     verify_counters();
   endtask
 
+  // Every job of the accepted demands from first to last is presented exactly once, at the node of the
+  // bases in force at its demand's acceptance.
+  task automatic expect_own_nodes(int first, int last);
+    for (int index = first; index < last; index++) begin
+      bit accepted_before;
+      accepted_before = index < rewrite_index;
+      for (int level = 0; level < 4; level++) begin
+        logic [55:0] job;
+        logic [55:0] other;
+        string instead;
+        job = job_mem[4 * index + level];
+        other = job_under(index, level, accepted_before);
+        instead = "";
+        if (presentations.exists(other)) begin
+          instead = $sformatf(", but its node %012h under the bases %s the rewrite was, at edge %0d", other[45:0],
+                              rewrite_side(!accepted_before), first_presented[other]);
+        end
+        if (!presentations.exists(job)) begin
+          fail($sformatf("demand %0d, accepted %s the base rewrite (edge %0d): level %0d node %012h never presented%s",
+                         index, rewrite_side(accepted_before), accept_cycle[index], level, job[45:0], instead));
+        end else if (presentations[job] != 1) begin
+          fail($sformatf("demand %0d, accepted at edge %0d: level %0d node %012h presented %0d times", index,
+                         accept_cycle[index], level, job[45:0], presentations[job]));
+        end
+      end
+    end
+  endtask
+
+  // No engine is ready while demands to random pages fill the queues, until dmd_ready falls with
+  // accepted demands held in the input slice. With those still held, software clears enable, writes new
+  // bases and sets enable again. Demands are offered from then on, and again after the drain. The edge
+  // at which dmd_ready rises after the re-enable is not checked, since the front end may hold it low
+  // until the held demands have left.
+  task automatic test_base_rewrite();
+    logic [31:0] control;
+    int first;
+    int last_before;
+    int first_after;
+    int last_after;
+    int again;
+    longint fall_edge;
+    control = 32'(config_mem[CONFIG_CONTROL]);
+    if (rewrite_index == 0) begin
+      fail("case without a base rewrite");
+      finish_bench();
+    end
+    use_gaps = 0;
+    latency_min = 3;
+    latency_max = 3 + int'($urandom % 6);
+    power_on();
+    program_block(control);
+
+    // queues fill
+    for (int port = 0; port < 4; port++) ready_percent[port] = 0;
+    first = int'($urandom % (rewrite_index / 2));
+    next_demand = first;
+    gap_left = 0;
+    driver_limit = rewrite_index;
+    driver_on = 1;
+    while ((accepted == 0 || dmd_ready) && next_demand < rewrite_index) step();
+    fall_edge = cycle;
+    step(20);
+    driver_on = 0;
+    step();
+    last_before = next_demand;
+    if (last_before >= rewrite_index) begin
+      fail($sformatf("case too short: demands %0d to %0d accepted without dmd_ready falling", first, last_before - 1));
+      finish_bench();
+    end
+    $display("dmd_ready fell at edge %0d, demands %0d to %0d accepted before the rewrite", fall_edge, first,
+             last_before - 1);
+
+    // rewrite with demands held
+    reg_write(CONTROL, 32'h0);
+    write_bases(rewrite_bases);
+    reg_write(CONTROL, control);
+
+    // demands offered at once, engines ready a little later
+    first_after = rewrite_index + int'($urandom % 16);
+    next_demand = first_after;
+    gap_left = 0;
+    driver_limit = first_after + 8 + int'($urandom % 17);
+    driver_on = 1;
+    step(int'($urandom % 24));
+    for (int port = 0; port < 4; port++) ready_percent[port] = 100;
+    step(3000);
+    if (next_demand < driver_limit) begin
+      fail($sformatf("%0d of %0d demands offered after the rewrite accepted in 3000 cycles", next_demand - first_after,
+                     driver_limit - first_after));
+    end
+    driver_on = 0;
+    last_after = next_demand;
+    $display("demands %0d to %0d accepted after the rewrite, the first at edge %0d", first_after, last_after - 1,
+             last_after > first_after ? accept_cycle[first_after] : -1);
+    expect_own_nodes(first, last_before);
+    expect_own_nodes(first_after, last_after);
+    // a job at a wrong node leaves its own never presented, so the drain can't end
+    if (errors > 0) finish_bench();
+    wait_drained(4000);
+
+    // demands after the drain
+    again = last_after + int'($urandom % 8);
+    next_demand = again;
+    gap_left = 0;
+    run_demands(again + 8 + int'($urandom % 17));
+    wait_drained(4000);
+    expect_own_nodes(again, next_demand);
+    verify_counters(0, 1);
+  endtask
+
   initial begin
     string case_name;
     int seed;
@@ -2819,6 +2985,7 @@ module integrity_scheduler_tb;
       "resets": test_resets();
       "errors": test_errors();
       "mbist": test_mbist();
+      "base_rewrite": test_base_rewrite();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
