@@ -358,10 +358,10 @@ module integrity_scheduler_tb;
       accepted_before = index < rewrite_index;
       for (int level = 0; level < 4; level++) begin
         if (job_under(index, level, accepted_before) == job) begin
-          return $sformatf({"; it is demand %0d's level %0d node under the bases %s the rewrite, but the demand ",
-                            "was accepted %s it (edge %0d), so its node is %012h"}, index, level,
-                           rewrite_side(!accepted_before), rewrite_side(accepted_before), accept_cycle[index],
-                           job_mem[4 * index + level][45:0]);
+          return {$sformatf("; it is demand %0d's level %0d node under the bases %s the rewrite", index, level,
+                            rewrite_side(!accepted_before)),
+                  $sformatf(", but the demand was accepted %s it (edge %0d), so its node is %012h",
+                            rewrite_side(accepted_before), accept_cycle[index], job_mem[4 * index + level][45:0])};
         end
       end
     end
