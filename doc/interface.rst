@@ -212,7 +212,11 @@ Demand path
 ``dmd_ready`` is driven from a register. It is high when the two-entry input
 slice has a free entry for the next cycle, the core is out of reset,
 ``CONTROL.enable`` is set and ``mbist_mode`` is low. A demand is accepted at
-a rising edge at which ``dmd_valid`` and ``dmd_ready`` are both high.
+a rising edge at which ``dmd_valid`` and ``dmd_ready`` are both high. Each
+accepted demand is checked at the nodes of the bases in force at its
+acceptance, so once ``enable`` has been cleared while demands are held in
+the input slice, ``dmd_ready`` stays low until the cycle after those demands
+have left it.
 
 Each accepted demand produces four jobs, one per level. A job goes to the
 bank-group queue of its bank group. A queue holds 128 jobs in its SRAM plus

@@ -127,6 +127,14 @@ remaining 5 cycles are spare for timing closure. A register stage added to
 address derivation or to the grant must be entered in this table. The run
 ``test=latency`` prints the figure ``first_check_cycles``.
 
+The address stage adds the frontend's own copy of the four bases. The copy is
+marked stale while ``accept_enable`` is low and loaded once it is high again
+and the input slice holds no demand, and ``dmd_ready`` stays low while it is
+stale, so a held demand keeps the bases of its acceptance (Interface, section
+Demand path). Base writes need ``enable`` clear, which ``accept_enable``
+follows one cycle later, and a ring write takes several core cycles, so no
+base changes in a cycle in which ``accept_enable`` is high.
+
 The prefetch path runs beside the demand path and never holds it. An
 accepted demand's page reaches the prefetcher at edge 1. The planned stages
 are the region-register compare (edge 2), the table read on a miss (edge 3),
@@ -917,17 +925,17 @@ a clock buffer apart from the ECO's clock step. The hold stage and the ECO
 end with each mode's own constraints timed at SS, TT and FF, and fail on
 any negative slack there (the hold stage on hold alone).
 
-Release 1.2 ECO
----------------
+Reservation limit ECO
+---------------------
 
-Release 1.2 adds the reservation limit held by the block (Interface,
-section Check issue) as a functional ECO on release 1.1's final database.
-The release's RTL, constraints, flow scripts and settings are unchanged, so
-``make`` still builds release 1.1, and ``eco/reservation_limit/`` holds the
-RTL patch, the test and model patch and the ECO's scripts. Make applies the
+The reservation limit (Interface, section Check issue) was first made as a
+functional ECO on release 1.1's final database. Release 1.2 is built by the
+flow from the RTL that holds it, so the ECO is no longer part of the build
+or of CI. Its RTL patch, test and model patch and scripts stay in
+``eco/reservation_limit/`` and run at commit b1dbb6e, where make applies the
 patches to a copy under ``build/eco/reservation_limit/``, synthesizes the
-patched RTL with the release's settings, and takes the database through the
-stages below, each of which writes its own database.
+patched RTL with the release's settings, and takes release 1.1's database
+through the stages below, each of which writes its own database.
 
 Netlist. The changed and new registers are ``bank_resv_q``, the 160 count
 flops, the override flop and bit 14 of the register file's response
