@@ -20,106 +20,68 @@ is left out.
 
 ## Release 1.2, in progress
 
-Release 1.2 makes the block hold the reservation limit itself (Interface,
-section Check issue, paragraph Reservation limit): a controller that keeps
-a bank reserved past 16 samples while `dmd_ready` is low no longer hangs
-the block, the bank is taken as clear from the 17th sample, and
-`STATUS.reservation_override` (bit 14) records it. It is made as a
-functional ECO on release 1.1's final database, so release 1.1's RTL,
-constraints, flow scripts and settings are unchanged and `make` still
-builds release 1.1. `eco/reservation_limit/` holds the RTL patch, the test
-and model patch and the ECO's scripts, and
-`signoff/integrity_scheduler_reservation_limit.toml` is its sign-off
-configuration (Specification, section Release 1.2 ECO).
+Release 1.2 makes two changes to release 1.1's RTL:
 
-![ECO layout](doc/layout_eco.png)
+- The block holds the reservation limit itself (Interface, section Check
+  issue, paragraph Reservation limit). A controller that keeps a bank
+  reserved past 16 samples while `dmd_ready` is low no longer hangs the
+  block: the bank is taken as clear from the 17th sample, and
+  `STATUS.reservation_override` (bit 14) records it.
+- Every accepted demand is checked at the nodes of the bases in force at
+  its acceptance (Interface, section Demand path). The demand front end
+  keeps its own copy of the four bases, so a demand held in the input slice
+  while software clears `enable` and rewrites the bases is no longer checked
+  at nodes of the new bases. After such a rewrite, `dmd_ready` stays low
+  until the held demands have left the input slice.
 
-The picture shows run e2's final ECO layout, drawn by
-`flow/layout_image.py` from `build/eco/reservation_limit/flow/6_final.def`
-with width 900, as the release's picture is. The floorplan is release
-1.1's; 941 of the merge's 1,086 new cells lie in the western quarter of
-the core (`runs/reservation_limit.rst`, section Netlist merge).
+Release 1.2 is laid out by the flow from this RTL, on twelve threads. The
+reservation limit was first made as a functional ECO on release 1.1's
+final database; the new layout replaces it. The ECO's patches, scripts and
+sign-off configuration stay in `eco/reservation_limit/` and
+`signoff/integrity_scheduler_reservation_limit.toml`, outside the build
+and CI, and run at commit b1dbb6e, where `make signoff` builds release 1.1
+and the ECO on it. `runs/reservation_limit.rst` records the ECO's runs:
+its final layout in run e2 met setup and hold in every mode and corner and
+passed 29 sign-off checks, with `record` failing until its figures were
+written. `doc/layout_eco.png`, drawn by `flow/layout_image.py` at width
+900 from run e2's `build/eco/reservation_limit/flow/6_final.def`, shows
+that layout.
 
-**Release 1.2 is not signed off.** What stands:
+**Release 1.2 is not signed off.** Run r25, a clean `make signoff` from a
+clone of commit cc105ac, is laying it out (below). What stands:
 
 | item | result |
 |---|---|
-| bench on the patched RTL, twelve runs | 12 of 12 pass; every run but `test=reservation_hold` gives the release's figures and log lines exactly |
-| broken limit, boundary and idle override (`test=reservation_hold`), `+resv_forever` | pass on the patched RTL; the release RTL fails both (job never presented, watchdog) |
-| lockstep comparison of release and patched RTL, every output at every edge | 3 seeds of 1,000,000 cycles pass; the threshold-15 fault is found on all three |
-| coverage and mutants on the patched RTL | 100% of lines (837) and branches (439); 28 of 30 and 19 of 20 in control |
-| patched synthesis | 161 flops more (11,480), no new clock gate (336) |
-| netlist merge on r22's final database | 1,086 cells added, 65 removed, no unchanged cell moved, core chains 753 to 754 flops, merged netlist equivalent to the patched synthesis with `scan_en` low |
-| clock step on r22's final database (run e2) | 9 leaf and 3 branch buffers on the early free branch; leaves 31.6 ps from their targets summed, latest core clock pin unchanged at 636.2 ps at SS |
-| buffer step before routing (run e2) | release's slew, load and setup repair on the new and changed nets at twice the platform's wire capacitance: 452 cells, no old cell resized or moved |
-| incremental routing (run e2) | 4,446 nets; first run stopped on DRT-1231 at an untouched scan input, the access retry routed that net afresh and the second run ended with 0 violations |
-| slew stage on the routed extraction (run e2) | 71 pins over their limit, 21 BUFx4 beside new drivers (count flops and new gates), 0 violations after routing |
-| release's ECO steps on that layout (run e2) | core skew 75.6 to 75.2 ps at SS with 22 delay buffers; setup -65.4 ps to +5.21 ps after 1,266 threshold-voltage swaps; 109 hold buffers; no pin over its slew limit |
-| timing of the ECO's final layout, every mode and corner (run e2) | setup worst 4.75 ps (func and mbist, SS), hold worst 1.34 ps (mbist, FF); all nine pass |
-| core clock skew on the ECO's final layout (run e2) | own check over 11,296 register and 18 SRAM clock pins: 75.3 ps at SS, 62.9 at TT, 57.8 at FF (limit 80; release 1.1: 65.9 at SS); the flow's clock report reads 79.1 ps at SS on a later arrival basis (598.9 to 678.0 ps), not examined |
-| frozen layout against release 1.1 (run e2, repaired database) | pass with the listed exceptions; cells added 1,702, removed 65, resized 809, moved 0, nets rerouted 4,600 |
-| ECO's sign-off on run e2's final layout | SIGNOFF FAIL on `record` only: 29 checks passed (frozen, goals, equiv, rtl, bench, coverage, mutants, gatesim, timing, power, ir, drc, lvs and the rest); `record` failed because 13 layout and timing figures of this configuration were not yet in `runs/signoff.csv`; lock N/A in run e2's folder outside the project's place, antenna, rebuilt and levels N/A as for release 1.1 |
-| own checks on the ECO's final layout (run e2) | all pass: scan shift through all 16 chains (753 and 754 flops), chain listing, floorplan, quarter/full 38.6% (at most 40%), idle/full 7.8%, gated flops 97.8%, SLVT 2.1% |
+| bench on the RTL, thirteen runs | 13 of 13 pass (`python3 tb/run.py`, commit efbd5aa) |
+| held demands across a base rewrite (`test=base_rewrite`) | passes on the RTL of commit cc105ac and on 20 further seeds; fails on the RTL before the front end's copy of the bases (commit b4fb7b4) with a level 0 check of a demand accepted before the rewrite at its node under the new bases; fails on each of four hand mutants of the copy's logic on all 20 seeds |
+| broken reservation limit, boundary and idle override (`test=reservation_hold`), `+resv_forever` | pass; the release 1.1 RTL fails both (job never presented, watchdog) |
+| reference model's own tests | 31 pass (`python3 model/test_model.py`) |
+| layout, sign-off and own checks on release 1.2's layout | not yet run to the end (run r25, below) |
 
-The trials and run e2 started from run r22, a clean `make signoff` of
-release 1.1's commit 39d06d7 that gave SIGNOFF PASS with every own check
-passing (`runs/reservation_limit.rst`). What stays open for release 1.2:
+What stays open for release 1.2:
 
-- The ECO's layout meets setup and hold in every mode and corner on
-  run e2, after three steps that the first trials showed were needed: a
-  buffer step before routing at twice the platform's wire capacitance, an
-  access retry for the router's DRT-1231 stop on untouched pins, and a
-  slew stage on the routed extraction (`runs/reservation_limit.rst`).
-  Run e2 is not a clean run: it took the ECO's stages on r22's database in
-  a folder where earlier trials had run, and make was told to keep
-  release 1.1's files (`make -o`). Its sign-off passed every check but
-  `record`, whose figures a run with `--record` writes; that run had not
-  ended when this was written. No clean `make signoff` of a release 1.2
-  commit has run, so the targets table below is still release 1.1's (run
-  r21), and the hand-off in `runs/handoff/` is release 1.1's.
-- The core skew on run e2's final layout is 75.3 ps at SS against the
-  limit of 80 (65.9 on release 1.1): the ECO's wires beside old gated
-  leaves make them later (below), and the release's clock balancing can
-  only delay early branches.
-- On the first routed layout the core skew before the release's clock
-  balancing read 79.7 ps at SS, not from the new leaves but from old
-  ones: ECO wires laid beside three gated subtrees' clock nets raised
-  their coupling (one leaf net from 5.82 to 10.35 fF on an unchanged
-  53.2 um wire) and made their pins 33 to 43 ps later. The balancing then
-  added 26 delay buffers to the old tree; on run e2's final route it added
-  22, which the frozen table lists by name with the old cells behind them.
-- `make signoff` builds release 1.1, runs its sign-off alongside the
-  ECO's stages, and then the ECO's sign-off alongside the lockstep and
-  four-state runs on the patched design and the own checks on both final
-  databases. No clean `make signoff` of a release 1.2 commit has run with
-  it, and the hand-off views and reports in `runs/handoff/` are release
-  1.1's. A clean run takes longer than one working session on this
-  machine: r22's took 8 h 14 min for release 1.1 alone with other runs
-  sharing the machine, and r21's 5 h 5 min.
-  Run r24, a clean `make signoff` of commit 028426b started for release
-  1.1's part, was stopped in release 1.1's hold step of the ECO stage by
-  the kernel's out-of-memory kill (16.0 GB resident) while run e2's
-  sign-off shared the machine; its earlier stages ran (detailed route
-  2,772 s). Runs of this size need the machine's memory to themselves
-  beside one other eight-thread run.
-- Sign-off's mutant check passes on the patched design with its own draw
-  (28 of 30, 19 of 20), but a draw with another seed read 25 of 30, below
-  the bar, all eight survivors in release logic (`runs/mutants.rst`).
+- Sign-off's design check allows twelve bench runs, and `test=base_rewrite`
+  made thirteen: `signoff run --only lock,design,bench,coverage,mutants`
+  on commit efbd5aa failed `design` on `bench/runs: 13 runs (at most 12)`,
+  while `bench` (17 of 17 items), `coverage` and `mutants` passed (28 of
+  30, 19 of 20 in control logic).
+- Mutant survivors 6 (`u_mbist.active_q`), 31 (queue 6's `bist_in_range`
+  stuck at 0) and 93 (`|queue_busy` in the scoreboard's wake, which costs
+  only power) have no test that catches them (`runs/mutants.rst`). A draw
+  with another seed read 25 of 30, below the bar.
 - A write that clears `STATUS.reservation_override` at the edge of a new
   override must leave it set; no bench check can tell that edge apart at
   the ports, so a fault that lets the clear win was not caught.
-- Placement does not repeat exactly: the tool's mirroring step decides one
-  tied cell either way, about one run in three, from identical inputs
-  (`runs/placement_repeat.rst`). Release 1.1's flow keeps the command, so
-  a rebuild gives one of the two placements that have been signed off.
-- The ECO stage's session prints a worst setup slack that no path has
-  (-2,890.96 ps in r22), from the timer's stale summary; its steps read
-  path and pin slacks, and every stage is judged in fresh sessions
-  (`runs/eco_session_slack.rst`).
+- The prefetcher forms its candidate's address from the live `CTR_BASE`
+  about five cycles after a demand's acceptance. No base write can land
+  that soon after `enable` is cleared, since a ring write takes several
+  core cycles, but no bench run rewrites the bases with prefetches in
+  flight.
 
 ## Status
 
-The block is **signed off**. Run r21 is the run of record: one `make
+Release 1.1 is **signed off**; release 1.2 is not yet (above). Run r21
+is release 1.1's run of record: one `make
 signoff` from a clean checkout of commit e05f831, every stage in a single
 pass with none resumed, in 18,317 s on eight threads, with trial runs sharing the machine. Sign-off gave
 SIGNOFF PASS, and every one of the project's own checks passed (`make
@@ -134,8 +96,11 @@ PASS as well, and release 1.1 is made from it (see Release 1.1).
 `runs/release.rst` records r20, the run of
 record before, and `runs/electrical_eco.rst`, `runs/clock_eco.rst`,
 `runs/closure_runs.rst` and `runs/preroute_timing.rst` the runs that led
-there. `signoff/pending` is empty. Commits after e05f831 change records,
-documents and one comment in `flow/eco.tcl`, and no command of the flow.
+there. `signoff/pending` is empty. Commits after e05f831 up to b1dbb6e
+change records, documents, one comment in `flow/eco.tcl` and the ECO's own
+files, and no command of the release flow; commits b4fb7b4 and cc105ac
+change the RTL, `make signoff`, CI and the flow's thread count for release
+1.2.
 
 What stays open:
 
@@ -162,9 +127,11 @@ What stays open:
   `make signoff` reproduces the figures below closely, not always to the
   last digit.
 
-The RTL is frozen at commit 9e64f45, with one change since, the
+Release 1.1's RTL was frozen at commit 9e64f45, with one change since, the
 quarter-load clock gating of commit e0ce3cb, whose reason is the
-quarter-load power record (`runs/quarter_power.rst`).
+quarter-load power record (`runs/quarter_power.rst`). Release 1.2 changes
+it at commits b4fb7b4 (reservation limit) and cc105ac (bases of
+acceptance).
 
 | target | limit | measured in r21 | source |
 |---|---|---|---|
@@ -274,16 +241,14 @@ are used in place.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks on release 1.1, its lock, design and bench checks on the patched design (whose coverage and mutants run in `make signoff`), the lockstep comparison, the four-state reset run, the flow through global placement with its macro, supply, constraint and endpoint checks, sign-off's early checks on the placed database, and the floorplan and scan rules |
-| `python3 tb/run.py` | the twelve bench runs against the reference model |
+| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset run, the flow through global placement with its macro, supply, constraint and endpoint checks, sign-off's early checks on the placed database, and the floorplan and scan rules |
+| `python3 tb/run.py` | the thirteen bench runs against the reference model |
 | `make place`, `make timing` | the flow through detailed placement and its timing reports per mode |
 | `make gds` | the flow to GDS, with the timing gates per mode after the hold repair and the ECO |
 | `make views`, `make reports` | the hand-off views with their check, and the power, IR and timing reports |
-| `make signoff` | release 1.1 from a clean build with its views, its full sign-off alongside the release 1.2 ECO's stages, the ECO's hand-off reports and full sign-off, the lockstep and four-state runs on the patched design, and the project's own checks on both final databases |
+| `make signoff` | the flow from a clean build to GDS with its views, then the full sign-off alongside the project's own checks on the final database |
 | `make checks` | the project's own checks on the final database: floorplan and scan rules, scan shift through every chain, core clock skew, power ratios, SLVT share and the four-state reset run |
 | `make layout_image` | the picture above, from the final DEF |
-| `make eco_src`, `make eco_lockstep`, `make eco_lockstep_fault`, `make eco_xprop` | release 1.2: the patched copy, the lockstep comparison with the release RTL and its fault, and the four-state run on the patched design |
-| `make eco_merge`, `make eco_layout`, `make eco_checks`, `make eco_reports`, `make eco_signoff` | release 1.2's ECO stages on `build/flow/6_final.odb`, the own checks and hand-off reports on the ECO's database, and the ECO's full sign-off |
 
 `build/` holds every generated file and is not committed. `make signoff`
 took 5 h 5 min on eight threads for run r21, with trial runs sharing the machine (4 h 16 min for r20). `.ci/run` passed on a clean clone of
