@@ -98,6 +98,7 @@ module integrity_scheduler_tb;
   // errors
   int errors = 0;
   string test_name;
+  realtime test_start = 0;
   bit verbose = 0;
 
   task automatic fail(string message);
@@ -2948,31 +2949,8 @@ module integrity_scheduler_tb;
     verify_counters(0, 1);
   endtask
 
-  initial begin
-    string case_name;
-    int seed;
-    int limit_us;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    for (int index = 0; index < HISTORY; index++) begin
-      resv_pins[index] = '0;
-      resv_history[index] = '0;
-      resv_possible[index] = '0;
-    end
-    for (int port = 0; port < 4; port++) last_timestamp[port] = 0;
-    for (int level = 0; level < 4; level++) level_present_cycle[level] = -1;
-    load_case(case_name);
-    limit_us = 400;
-    fork
-      begin
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
-        finish_bench();
-      end
-    join_none
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "quarter": test_quarter();
       "idle": test_idle();
@@ -2986,8 +2964,264 @@ module integrity_scheduler_tb;
       "errors": test_errors();
       "mbist": test_mbist();
       "base_rewrite": test_base_rewrite();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // each test has its own time limit from its start
+  task automatic watchdog(int limit_us);
+    realtime deadline;
+    realtime now;
+    forever begin
+      deadline = test_start + limit_us * 1000.0;
+      now = $realtime;
+      if (now + 0.0005 >= deadline) begin
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+        finish_bench();
+      end
+      #(deadline - now);
+    end
+  endtask
+
+  // A second test of the run starts where the clocks stand as at time zero: a core falling edge on a
+  // whole ring period, then just past the ring falling edge that follows it. With the bench state as
+  // declared and the seed drawn again, its edges, cycle numbers and random draws are those of a run of
+  // its own.
+  task automatic realign_clocks();
+    longint ring_period_ps;
+    realtime now;
+    ring_period_ps = longint'(2000.0 * ring_half);
+    // inside a cast Verilator reads $realtime as whole nanoseconds, so it is copied first
+    do begin
+      @(negedge core_clk);
+      now = $realtime;
+    end while (longint'(now * 1000.0) % ring_period_ps != 0);
+    @(negedge ring_clk);
+    #0.001;
+  endtask
+
+  // Every bench variable back to its declared value, with both resets asserted. A variable added to the
+  // bench must be cleared here as well, or the second test of a run starts from the first one's value.
+  task automatic clear_bench();
+    // clocks and ports
+    cycle = 0;
+    ring_cycle = 0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    dmd_valid = 1'b0;
+    dmd_req = '0;
+    pf_ready = 1'b1;
+    bank_resv = '0;
+    for (int port = 0; port < 4; port++) begin
+      chk_ready[port] = 1'b1;
+      res_valid[port] = 1'b0;
+      res_data[port] = 16'h0;
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    mbist_mode = 1'b0;
+    scan_in = '0;
+    errors = 0;
+
+    // case files
+    for (int index = 0; index < MAX_DEMANDS; index++) begin
+      demand_mem[index] = '0;
+      accept_cycle[index] = 0;
+    end
+    for (int index = 0; index < 4 * MAX_DEMANDS; index++) job_mem[index] = '0;
+    for (int index = 0; index < MAX_PREFETCHES; index++) prefetch_mem[index] = '0;
+    for (int index = 0; index < REGISTER_COUNT; index++) register_mem[index] = '0;
+    for (int index = 0; index < 16; index++) checkpoint_mem[index] = '0;
+    demand_total = 0;
+    prefetch_mode = 0;
+    rewrite_index = 0;
+    for (int level = 0; level < 4; level++) begin
+      bases[level] = '0;
+      rewrite_bases[level] = '0;
+    end
+    marks.delete();
+
+    // knobs
+    driver_on = 0;
+    use_gaps = 1;
+    driver_limit = 0;
+    idle_percent = 0;
+    ready_percent = '{default: 100};
+    pf_ready_percent = 100;
+    resv_mode = 0;
+    resv_percent = 0;
+    resv_value = '0;
+    resv_random = '0;
+    latency_min = 30;
+    latency_max = 30;
+    fail_status_percent = 0;
+    results_across_reset = 0;
+
+    // controller holding a bank
+    resv_forever = 0;
+    held_read = -1;
+    held_bit = 0;
+    held_access = 8;
+    resv_low_edges = '{default: 0};
+    resv_low_limit = '{default: RESV_LOW_LIMIT};
+    release_window = '{default: -1};
+    resv_releases = 0;
+
+    // reservation limit
+    limit_fewest = '{default: 0};
+    limit_most = '{default: 0};
+    low_window = 0;
+    override_set = 0;
+    override_possible = 0;
+    override_edges = 0;
+    first_masked = '{default: -1};
+    boundary_edge = '{default: -1};
+    clear_window = 0;
+    clear_every = 0;
+    clear_any = 0;
+    watched_job = '0;
+    watched_presented = -1;
+
+    // demand driver
+    next_demand = 0;
+    offered_index = -1;
+    gap_left = 0;
+    accepted_demands.delete();
+
+    // reset tracking
+    armed = 0;
+    core_fall_edge = -100;
+    core_rise_edge = -100;
+    core_switch_pending = 0;
+    core_quiet = 0;
+    enable_sent = 0;
+    mbist_since = -1;
+    mbist_quiet = 0;
+
+    // epoch state
+    epoch = 0;
+    epoch_rise = 0;
+    accepted = 0;
+    presented = 0;
+    transferred = 0;
+    prefetches_taken = 0;
+    expected_prefetch_seq = 0;
+    expected_protocol_errors = 0;
+    expected_integrity_fails = 0;
+    expected_error_word = '0;
+    error_sticky = 0;
+    expected_last_fail = '0;
+    stall_exact = 0;
+    stall_counting = 0;
+    prefetch_base = 0;
+    counter_start = '{default: 32'h0};
+    last_fail_ports = 0;
+    multi_error_cycles = 0;
+    multi_fail_cycles = 0;
+    timestamp_known = 0;
+    timestamp_offset = 0;
+    timestamp_reference = -1;
+    last_present_cycle = -1;
+    most_outstanding = 0;
+    for (int port = 0; port < 4; port++) begin
+      last_timestamp[port] = 0;
+      for (int tag = 0; tag < 64; tag++) begin
+        tag_busy[port][tag] = 1'b0;
+        tag_uses[port][tag] = 0;
+      end
+    end
+    for (int level = 0; level < 4; level++) level_present_cycle[level] = -1;
+    group_presentations = '{default: 0};
+    presentations.delete();
+    first_presented.delete();
+
+    // merge accounting
+    accounting_clear();
+    for (int group = 0; group < 8; group++) begin
+      runs_created[group] = 0;
+      runs_started[group] = 0;
+    end
+
+    // engines and the previous cycle
+    for (int port = 0; port < 4; port++) begin
+      pending[port].delete();
+      res_valid_q[port] = 1'b0;
+      res_data_q[port] = 16'h0;
+      res_kind_q[port] = 0;
+      chk_valid_q[port] = 1'b0;
+      chk_ready_q[port] = 1'b0;
+      chk_job_q[port] = '0;
+    end
+    dmd_valid_q = 1'b0;
+    dmd_ready_q = 1'b0;
+    pf_valid_q = 1'b0;
+    pf_ready_q = 1'b0;
+    pf_req_q = '0;
+    for (int index = 0; index < HISTORY; index++) begin
+      resv_pins[index] = '0;
+      resv_history[index] = '0;
+      resv_possible[index] = '0;
+    end
+
+    // ring
+    ring_sequence = 2'd0;
+    ring_received.delete();
+    ring_received_cycle.delete();
+    ring_expecting = 0;
+    ring_armed = 0;
+    ring_fall = -100;
+    ring_rise = -100;
+    ring_request = 0;
+    ring_request_kind = '0;
+    ring_request_address = '0;
+    ring_request_data = '0;
+    ring_reply_kind = '0;
+    ring_reply_value = '0;
+    ring_quiet_latency = 0;
+
+    // check requests
+    check_request = 0;
+    check_timeout = 0;
+    check_stall_bounded = 0;
+    check_hits_from_case = 0;
+  endtask
+
+  initial begin
+    string case_name;
+    string then_name;
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    for (int index = 0; index < HISTORY; index++) begin
+      resv_pins[index] = '0;
+      resv_history[index] = '0;
+      resv_possible[index] = '0;
+    end
+    for (int port = 0; port < 4; port++) last_timestamp[port] = 0;
+    for (int level = 0; level < 4; level++) level_present_cycle[level] = -1;
+    load_case(case_name);
+    fork
+      watchdog(400);
+    join_none
+    run_test(test_name);
+
+    // +then=NAME runs a second test after the first has passed, from a power-on with its own case and
+    // +then_seed
+    if ($value$plusargs("then=%s", then_name)) begin
+      if (errors > 0) finish_bench();
+      realign_clocks();
+      clear_bench();
+      $display("test %s passed; test %s follows from a power-on at %0.3f ns", test_name, then_name, $realtime);
+      test_name = then_name;
+      test_start = $realtime;
+      if ($value$plusargs("then_seed=%d", seed)) void'($urandom(seed));
+      load_case(then_name);
+      run_test(then_name);
+    end
     finish_bench();
   end
 

@@ -55,8 +55,8 @@ def build(design, folder, threads, stuck=False):
 def run_one(binary, plusargs, period, folder, timeout, reseed=None):
     name = run_name(plusargs)
     log = folder / (re.sub(r"[^A-Za-z0-9=,.+_-]", "_", name) + ".log")
-    # the bench reads the first +seed, so a new one goes in front
-    extra = [f"+seed={reseed}", "+verilator+rand+reset+2", f"+verilator+seed+{reseed}"] if reseed else []
+    # the bench reads the first +seed and +then_seed, so new ones go in front
+    extra = [f"+seed={reseed}", f"+then_seed={reseed}", "+verilator+rand+reset+2", f"+verilator+seed+{reseed}"] if reseed else []
     command = [str(binary)] + extra + plusargs.split() + [f"+period_ns={period}"]
     start = time.monotonic()
     try:
