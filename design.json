@@ -40,15 +40,14 @@
       "+test=quarter",
       "+test=idle",
       "+test=latency",
-      "+test=reservations +seed=3",
+      "+test=reservations +seed=3 +then=base_rewrite +then_seed=6",
       "+test=reservation_hold +seed=4",
       "+test=backpressure +seed=1",
       "+test=streams",
       "+test=prefetch",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=errors +seed=7",
-      "+test=mbist",
-      "+test=base_rewrite +seed=6"
+      "+test=mbist"
     ]
   },
   "spec": "doc/plan.rst",

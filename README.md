@@ -242,7 +242,7 @@ are used in place.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset run, the flow through global placement with its macro, supply, constraint and endpoint checks, sign-off's early checks on the placed database, and the floorplan and scan rules |
-| `python3 tb/run.py` | the thirteen bench runs against the reference model |
+| `python3 tb/run.py` | the twelve bench runs against the reference model, one of which runs the reservations test and then the base rewrite test |
 | `make place`, `make timing` | the flow through detailed placement and its timing reports per mode |
 | `make gds` | the flow to GDS, with the timing gates per mode after the hold repair and the ECO |
 | `make views`, `make reports` | the hand-off views with their check, and the power, IR and timing reports |
