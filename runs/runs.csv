@@ -76,3 +76,8 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "release 1.2 ECO slew stage on the extraction: 71 pins over their limit, 21 BUFx4 beside new drivers, 0 violations after routing",e2,27b4c52,7_3_slew,,,,,0,,
 "release 1.2 ECO repair on the slew stage's layout: skew 75.6 to 75.2 ps at SS with 22 delay buffers, setup -65.4 to +5.21 ps after 1,266 swaps, 109 hold buffers; every mode and corner passes (setup 4.75 ps at SS, hold 1.34 ps at mbist FF)",e2,27b4c52,7_4_repair,4.75,0.00,1.34,,0,,
 "clean make signoff of commit 028426b: release 1.1's stages to the ECO stage, whose hold step the kernel killed for memory (16.0 GB resident) beside run e2's sign-off",r24,028426b,5_2_eco,,,,,,,
+"r25 release 1.2 RTL (reservation limit, bases of acceptance), twelve threads, after the repair after the tree",r25,cc105ac,4_2_setup,-27.51,-48.42,,,,,
+"r25 hold repair, mode gates all pass (func setup at SS, hold at FF)",r25,cc105ac,4_3_hold,-30.54,,8.67,,,,
+"r25 at global route, after its repair",r25,cc105ac,5_1_grt,-4.94,-39.78,10.05,0,,15098,
+"r25 detailed route, 630,415 um",r25,cc105ac,5_2_route,,,,,0,,
+"r25 ECO clock step: skew 88.9 ps at SS before, 26 delay buffers; its detailed route stopped on DRT-1231 at an untouched scan input, make signoff ended there",r25,cc105ac,5_2_eco,,,,,,,

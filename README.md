@@ -48,23 +48,29 @@ written. `doc/layout_eco.png`, drawn by `flow/layout_image.py` at width
 that layout.
 
 **Release 1.2 is not signed off.** Run r25, a clean `make signoff` from a
-clone of commit cc105ac, is laying it out (below). What stands:
+clone of commit cc105ac, routed the layout with 0 overflow and 0
+violations, and then stopped in the release's ECO clock step, whose
+detailed route ended on DRT-1231 at an untouched scan input
+(`runs/release_1_2_layout.rst`). No final layout, sign-off or own check
+of release 1.2 exists. What stands:
 
 | item | result |
 |---|---|
-| bench on the RTL, thirteen runs | 13 of 13 pass (`python3 tb/run.py`, commit efbd5aa) |
+| bench on the RTL, twelve runs | 12 of 12 pass (`python3 tb/run.py`); `test=base_rewrite` runs after `test=reservations` in one run, with a power-on between them |
 | held demands across a base rewrite (`test=base_rewrite`) | passes on the RTL of commit cc105ac and on 20 further seeds; fails on the RTL before the front end's copy of the bases (commit b4fb7b4) with a level 0 check of a demand accepted before the rewrite at its node under the new bases; fails on each of four hand mutants of the copy's logic on all 20 seeds |
 | broken reservation limit, boundary and idle override (`test=reservation_hold`), `+resv_forever` | pass; the release 1.1 RTL fails both (job never presented, watchdog) |
 | reference model's own tests | 31 pass (`python3 model/test_model.py`) |
-| layout, sign-off and own checks on release 1.2's layout | not yet run to the end (run r25, below) |
+| sign-off lock, design and bench on commit d23cd3a | pass (design 14 of 14, twelve runs; bench 16 of 16) |
+| sign-off coverage and mutants | pass on commit efbd5aa with thirteen separate runs (mutants 28 of 30, 19 of 20 in control logic); not run again on the twelve-run bench |
+| layout (run r25) | repair after the tree -27.5 ps at SS; every mode passes the hold gate; global route 0 overflow, setup -4.94 ps and hold +10.05 ps after its repair; detailed route 0 violations |
+| release ECO steps, final layout, sign-off, own checks | not run: the ECO clock step stopped on DRT-1231 (skew 88.9 ps at SS before it, 26 delay buffers inserted) |
 
 What stays open for release 1.2:
 
-- Sign-off's design check allows twelve bench runs, and `test=base_rewrite`
-  made thirteen: `signoff run --only lock,design,bench,coverage,mutants`
-  on commit efbd5aa failed `design` on `bench/runs: 13 runs (at most 12)`,
-  while `bench` (17 of 17 items), `coverage` and `mutants` passed (28 of
-  30, 19 of 20 in control logic).
+- The release flow's ECO steps route with `detailed_route` and have no
+  retry for DRT-1231, which the reservation limit ECO's access retry
+  handles; the next run needs it there, restarting from r25's routed
+  database.
 - Mutant survivors 6 (`u_mbist.active_q`), 31 (queue 6's `bist_in_range`
   stuck at 0) and 93 (`|queue_busy` in the scoreboard's wake, which costs
   only power) have no test that catches them (`runs/mutants.rst`). A draw
