@@ -140,18 +140,30 @@ $(eval $(call stamp,detail_route,$(FLOW_OUT)/5_1_grt.odb flow/detail_route.tcl $
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detail_route.sha256
 	$(call TIMED,detail_route) $(OPENROAD) flow/detail_route.tcl > $(FLOW_OUT)/logs/5_2_route.log 2>&1
 
+# a step whose routing stops on DRT-1231 runs again from its input database with the pin's net routed afresh
+ACCESS_RUNS := 6
+define access_step
+rm -f $(FLOW_OUT)/$(2)_access_pins.txt; \
+for run in $$(seq $(ACCESS_RUNS)); do \
+  ACCESS_PINS=$(FLOW_OUT)/$(2)_access_pins.txt ACCESS_STEP=$(3) $(call TIMED,$(1)) \
+    $(OPENROAD) flow/access_retry.tcl > $(FLOW_OUT)/logs/$(2).log 2>&1 && break; \
+  cp $(FLOW_OUT)/logs/$(2).log $(FLOW_OUT)/logs/$(2).run$$run.log; \
+  grep -q '^access retry: run again' $(FLOW_OUT)/logs/$(2).log && [ $$run -lt $(ACCESS_RUNS) ] || exit 1; \
+done; touch $(FLOW_OUT)/$(2)_access_pins.txt
+endef
+
 # repair on the extracted layout and incremental routing, when the routed database misses timing: the clock
 # tree balanced again, threshold-voltage swaps on the routed wires, then delay buffers for the hold misses that
 # no swap mends, with the changed nets routed again and the layout extracted anew after each routing
-$(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/extract.tcl flow/eco_clock.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_apply.py flow/eco_hold.tcl flow/electrical.tcl $(COMMON_TCL) $(FLOW_SDC) $(MODE_CHECK_FILES),$(CORNER_VARS) $(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS)))
+$(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/extract.tcl flow/eco_clock.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_apply.py flow/eco_hold.tcl flow/access_retry.tcl flow/electrical.tcl $(COMMON_TCL) $(FLOW_SDC) $(MODE_CHECK_FILES),$(CORNER_VARS) $(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS)))
 $(FLOW_OUT)/5_2_eco.odb: $(FLOW_OUT)/stamps/eco.sha256
 	EXTRACT_DB=$(FLOW_OUT)/5_2_route.odb EXTRACT_SPEF=$(FLOW_OUT)/5_2_route.spef \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/logs/5_2_extract.log 2>&1
-	$(call TIMED,eco_clock) $(OPENROAD) flow/eco_clock.tcl > $(FLOW_OUT)/logs/5_2_clock.log 2>&1
+	$(call access_step,eco_clock,5_2_clock,flow/eco_clock.tcl)
 	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/logs/5_2_eco.log 2>&1
 	openroad -no_init -no_splash -python flow/eco_apply.py $(FLOW_OUT)/5_2_clock.odb $(FLOW_OUT)/5_2_eco_swaps.txt $@ \
 	  >> $(FLOW_OUT)/logs/5_2_eco.log 2>&1
-	$(call TIMED,eco_hold) $(OPENROAD) flow/eco_hold.tcl > $(FLOW_OUT)/logs/5_2_eco_hold.log 2>&1
+	$(call access_step,eco_hold,5_2_eco_hold,flow/eco_hold.tcl)
 	$(call mode_timing,5_2_eco)
 	python3 flow/mode_gate.py --stage 5_2_eco --setup --out $(FLOW_OUT)/reports/5_2_eco_modes.txt \
 	  $(call mode_reports,5_2_eco)

@@ -71,12 +71,26 @@ on a pin of a net that the step had not touched:
 
 This is the stop that the reservation limit ECO met on release 1.1's
 routed database (``runs/reservation_limit.rst``), where an access retry
-removes the named net's wires and routes the step again. The release
-flow's own ECO steps have no such retry, and no earlier run of the release
-flow had met the stop. The next run needs that retry around the routing of
-``flow/eco_clock.tcl``, ``flow/eco.tcl`` and ``flow/eco_hold.tcl``, and a
-restart from the routed database (``5_2_route.odb``), which the build of
-r25 keeps. That was not done in this session.
+removes the named net's wires and runs the step again from its input
+database. The release flow's ECO steps had no such retry, and no earlier
+run of the release flow had met the stop. The flow now runs its ECO clock
+and hold steps through the same retry (``flow/access_retry.tcl``, up to
+six runs a step, each run's log kept as ``logs/NAME.runN.log`` and the pins
+in ``NAME_access_pins.txt``).
+
+Resumed from r25's routed database with the retry, the clock step repeated
+exactly: the same skew before (88.9 ps at SS), the same 26 delay buffers and
+the same stop at ``candidate_node[807]``'s scan enable (763 s). Its second
+run, with that net routed afresh, stopped on another untouched scan input
+(1,191 s):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_queue_0.head_q\[82\]$_DFFE_PP_/SI does not have access point
+   access retry: run again, u_queue_0.head_q\[82\]$_DFFE_PP_/SI has no access point
+
+The third run had started when this record was written; its result, and
+every later stage, is not recorded here.
 
 Not run: the ECO's setup, leakage and hold steps, fill, the final layout,
 its timing per mode and corner, the views, sign-off and the project's own
