@@ -63,7 +63,7 @@ of release 1.2 exists. What stands:
 | sign-off lock, design and bench on commit d23cd3a | pass (design 14 of 14, twelve runs; bench 16 of 16) |
 | sign-off coverage and mutants | pass on commit efbd5aa with thirteen separate runs (mutants 28 of 30, 19 of 20 in control logic); not run again on the twelve-run bench |
 | layout (run r25) | repair after the tree -27.5 ps at SS; every mode passes the hold gate; global route 0 overflow, setup -4.94 ps and hold +10.05 ps after its repair; detailed route 0 violations |
-| release ECO steps, final layout, sign-off, own checks | not run to the end: the ECO clock step stopped on DRT-1231 (skew 88.9 ps at SS before it, 26 delay buffers inserted); resumed with the access retry, it stopped twice more on untouched pins, the third run unrecorded |
+| release ECO steps, final layout, sign-off, own checks | not run to the end: the ECO clock step stopped on DRT-1231 (skew 88.9 ps at SS before it, 26 delay buffers inserted); resumed with the access retry, its third run routed with 0 violations; the steps after it not recorded |
 
 What stays open for release 1.2:
 
@@ -71,9 +71,10 @@ What stays open for release 1.2:
   retry for DRT-1231 (`flow/access_retry.tcl`, up to six runs a step).
   Resumed from r25's routed database, the clock step's first run stopped
   at the same pin, and its second, with that net routed afresh, at another
-  untouched scan input; the third run's result and every later stage are
-  not recorded (`runs/release_1_2_layout.rst`). No run has yet passed the
-  ECO stage with the retry.
+  untouched scan input; the third routed with 0 violations. The ECO's
+  setup and hold steps that follow had not ended when this was written
+  (`runs/release_1_2_layout.rst`), so no run has yet passed the whole ECO
+  stage.
 - Mutant survivors 6 (`u_mbist.active_q`), 31 (queue 6's `bist_in_range`
   stuck at 0) and 93 (`|queue_busy` in the scoreboard's wake, which costs
   only power) have no test that catches them (`runs/mutants.rst`). A draw
