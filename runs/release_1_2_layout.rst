@@ -89,7 +89,8 @@ run, with that net routed afresh, stopped on another untouched scan input
    [ERROR DRT-1231] Pin u_queue_0.head_q\[82\]$_DFFE_PP_/SI does not have access point
    access retry: run again, u_queue_0.head_q\[82\]$_DFFE_PP_/SI has no access point
 
-The third run, with both nets routed afresh, ended with 0 violations
+The third run, with both nets routed afresh, ended with 0 violations and
+the core clock pins at 548.0 to 621.9 ps at SS (skew 73.9 ps, from 88.9)
 (1,400 s). The ECO's setup, leakage and hold steps had started when this
 record was written; their results are not recorded here.
 
