@@ -600,9 +600,9 @@ Ungated flops. The flops on the free clock are the capture registers of
 reservation register (32), the sixteen gate-enable registers, the ring
 node's enable register, the synchronizers, the low part of the time stamp
 and the scoreboard's error and fail event counts, which must clear without
-a gated edge. On run r21's layout 94 of 11,319 flops were ungated (0.8%),
-against the limit of 5%. Release 1.2 adds the 160 flops of the reservation
-counts and the override status flop, all on the free clock. Input data registers load only on
+a gated edge. The reservation counts (160 flops), the override status flop and the
+front end's ``base_stale_q`` are on the free clock as well. On run r25's
+layout 256 of 11,665 flops were ungated (2.2%), against the limit of 5%. Input data registers load only on
 a transfer and so sit behind fine gates.
 
 Skew. All ``core_clk`` registers and SRAM clock pins, gated or not, are

@@ -6,9 +6,12 @@ acceptance, commit cc105ac) with ``make signoff`` from a clean clone, on
 twelve threads with nothing else heavy on the machine. Its clone was moved
 to commit efbd5aa at 21:55, before the repair after the tree had ended;
 the commits in between change the bench, the model, the cases and the
-documents, which no layout stage reads. The run stopped in the release's
-ECO stage, so no final layout, sign-off or own check of release 1.2 was
-made.
+documents, which no layout stage reads. The run stopped twice in the
+release's ECO stage and was resumed from its saved databases each time
+(below). The final layout met setup and hold in every mode and corner,
+``make signoff`` gave SIGNOFF PASS on every check but ``record``, whose
+figures were still those of r21, and every one of the project's own checks
+passed. With r25's record written, the release run gave SIGNOFF PASS.
 
 Stages
 ------
@@ -38,8 +41,17 @@ Stages
      - 2,922
      - 0 violations, 630,415 um
    * - ECO clock step
-     - 910, stopped
-     - skew 88.9 ps at SS before (clock pins 522.1 to 611.0 ps), 26 delay buffers; its detailed route stopped
+     - 910, stopped; then 763, 1,191 and 1,400 with the access retry
+     - skew 88.9 ps at SS before (clock pins 522.1 to 611.0 ps), 26 delay buffers, 14 buffers resized or moved; 73.9 ps after (548.0 to 621.9 ps)
+   * - ECO setup and leakage swaps
+     - 644
+     - setup -41.38 ps to +5.0 ps by 124 swaps to a faster flavour; 3,304 cells to a slower flavour for leakage
+   * - ECO hold step
+     - 1,395
+     - 53 delay buffers, 0 violations in one run; every mode passes its gate, setup +5.18 ps at SS, hold +2.05 ps at FF
+   * - fill, final, GDS
+     - 218
+     -
 
 The worst paths after the repair after the tree run from
 ``u_scheduler.bank_resv_q`` through the grant to the enables of queue 1's
@@ -91,9 +103,74 @@ run, with that net routed afresh, stopped on another untouched scan input
 
 The third run, with both nets routed afresh, ended with 0 violations and
 the core clock pins at 548.0 to 621.9 ps at SS (skew 73.9 ps, from 88.9)
-(1,400 s). The ECO's setup, leakage and hold steps had started when this
-record was written; their results are not recorded here.
+(1,400 s).
 
-Not run: the ECO's setup, leakage and hold steps, fill, the final layout,
-its timing per mode and corner, the views, sign-off and the project's own
-checks.
+The session then ended while the ECO's swap step was running. The make
+rule of the ECO stage starts again from its first step, with the list of
+access pins emptied, so ``make`` would have repeated the three runs of the
+clock step. The clock step's database and the list of its two pins were
+kept, and the rest of the stage was run by the rule's own commands (swaps,
+hold step through the access retry, timing gates per mode), after which
+``make signoff`` went on from the ECO database. The hold step routed its
+53 delay buffers in one run.
+
+Final layout and sign-off
+-------------------------
+
+.. code-block:: text
+
+   5_2_eco: worst slack per mode and corner (ps)
+     pass 5_2_eco_func_SS: setup 5.18, hold 11.30
+     pass 5_2_eco_func_FF: setup 245.03, hold 2.05
+     pass 5_2_eco_mbist_SS: setup 5.18, hold 11.30
+
+   PASS  slack        54 of 54 items passed, 886 s
+   PASS  clocks       24 of 24 items passed, 3350 s
+   FAIL  record       25 of 28 items passed, 0 s
+           fail cell_area_um2: 11323, recorded as 10994 (within 220)
+           fail synth_cells: 73143, recorded as 71594 (within 1.43e+03)
+           fail timed_endpoints: 73969, recorded as 71665 (within 1.43e+03)
+   SIGNOFF FAIL integrity_scheduler (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The three figures moved with release 1.2's new logic: the front end's copy
+of the bases (184 flops) and the reservation limit's counters took the
+registers from 11,319 to 11,665, and the cell area grew by 3.0%. Every one of the project's own
+checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r21 (release 1.1)
+     - r25 (release 1.2)
+   * - setup at SS, hold at FF (ps)
+     - +5.63, +2.63
+     - +5.18, +2.05
+   * - core clock skew at SS, TT, FF (ps)
+     - 63.8, 51.1, 46.8
+     - 73.9, 62.2, 60.2
+   * - worst data slew at SS (ps, limit 320)
+     - 289.9
+     - 302.7
+   * - flops behind clock gates
+     - 99.2% (11,225 of 11,319)
+     - 97.8% (11,409 of 11,665)
+   * - idle and quarter load against full load
+     - 6.5%, 37.7%
+     - 7.7%, 38.8%
+   * - SLVT share
+     - 2.3%
+     - 2.9% (2,417 of 82,675)
+   * - static IR drop at workload power, VDD and VSS
+     - 1.46%, 1.56%
+     - 1.48%, 1.60%
+
+The reservation limit's hold counters (five bits for each of the 32 banks)
+run on the core clock's free branch, as the sampled reservations do, since
+they count every sample. They took the ungated flops from 94 to 256 and the
+gated share from 99.2% to 97.8%. The base copy itself is gated. The quarter-load ratio, an
+estimate, stays 1.2 points inside its limit of 40%. (Ungated flops counted by name on r25's netlist with the gate
+tracing of ``scripts/power_ratios.py``.)
+
+Not run: a second clean ``make signoff`` of the same commit, which would
+show whether the placement repeats.

@@ -81,3 +81,5 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "r25 at global route, after its repair",r25,cc105ac,5_1_grt,-4.94,-39.78,10.05,0,,15098,
 "r25 detailed route, 630,415 um",r25,cc105ac,5_2_route,,,,,0,,
 "r25 ECO clock step: skew 88.9 ps at SS before, 26 delay buffers; its detailed route stopped on DRT-1231 at an untouched scan input, make signoff ended there",r25,cc105ac,5_2_eco,,,,,,,
+"r25 ECO stage resumed: clock step through the access retry, third run 0 violations (skew 88.9 to 73.9 ps at SS); 124 setup swaps, 3,304 leakage swaps, 53 hold delay buffers in one run; every mode passes its gate",r25,a247896,5_2_eco,5.18,0,2.05,0,0,,
+"r25 final, make signoff: every check passes but record (figures of r21), every own check passes, quarter/full 38.8%",r25,a247896,6_final,5.18,0,2.05,0,0,11323,82675
