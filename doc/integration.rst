@@ -49,7 +49,7 @@ extraction rules, so the three SPEF files hold the same extraction.
 Placement and bumps
 -------------------
 
-The outline is 182.736 x 140.400 um (r21) with its origin at the lower-left
+The outline is 182.736 x 140.400 um (r25) with its origin at the lower-left
 corner. The package's bumps form a 50 um checkerboard of alternating VDD and
 VSS sites with 16 um pads. The block's own origin must lie on a VDD bump
 site. Every copy then sees the bumps of each rail over the same straps, which
@@ -88,7 +88,7 @@ timing, because the bumps over a mirrored copy are the mirror of those over
 a copy in R0.
 
 The copies are arranged in two rows of six, 200 um apart in each row, which
-leaves 17.2 um between neighbours and 9.6 um between the rows (r21). The
+leaves 17.2 um between neighbours and 9.6 um between the rows (r25). The
 lower row is placed in MX with
 its copies' origins at (50 + 200k, 150) um, and the upper row in R0 with its
 origins at (200k, 200) um, for k = 0 to 5. Both rows then turn their south
@@ -98,7 +98,7 @@ of the 48 nm track pitch of M4 and M5, so ``place_macro`` without ``-exact``
 moves each copy by less than a track (at most 32 nm here) to bring its pins
 onto the chip's tracks. The pads still cover every supply pin. The closest arrangement that this
 outline allows is 200 um within a row and rows 150 um apart, shifted by
-50 um (r21, printed by ``make handoff_check``).
+50 um (r25, printed by ``make handoff_check``).
 
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh. The
 LEF obstructs M1 to M7 over the whole die, and M8 and M9 along the block's
@@ -110,15 +110,15 @@ Supplies and IR drop
 
 VDD and VSS are pins on the block's M9 straps under the pads of their own
 rail's bumps, 1.6 um wide and up to 16 um long (10 VDD and 11 VSS pin
-shapes in r21). The bumps land on them directly, and the block joins no
+shapes in r25). The bumps land on them directly, and the block joins no
 other supply metal of the chip.
 
 The block's share of the supply's drop budget is the specification's limit
 of 3% per rail at 1.25 times the power of the sustained workload, which is
 2.4% at the workload's power. It covers the static drop from the block's
-supply pins to its cells, with each SRAM counted at 2.0 mW. Run r21
-measured 1.46% on VDD and 1.56% on VSS at the workload's power (estimate,
-printed by ``signoff run``), and 1.89% and 2.15% at SS at 1.25 times that
+supply pins to its cells, with each SRAM counted at 2.0 mW. Run r25
+measured 1.48% on VDD and 1.60% on VSS at the workload's power (estimate,
+printed by ``signoff run``), and 1.91% and 2.20% at SS at 1.25 times that
 power (``make reports``). The package, the bumps and
 any chip-level metal between a bump and the block's pins need a share of
 their own, because drops at the two levels add.
@@ -130,7 +130,7 @@ Signal pins are on M4 on the west and east edges and on M5 on the south
 edge. The north edge has no pins. Bus bits ascend from south to north on
 the west and east edges and from west to east on the south edge.
 
-.. list-table:: Pin order along each edge (r21, printed by ``make handoff_check``)
+.. list-table:: Pin order along each edge (r25, printed by ``make handoff_check``)
    :header-rows: 1
 
    * - edge
@@ -181,7 +181,7 @@ as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin.
 arrivals, timed as the models are written, without derates and driving
 cells.
 
-.. list-table:: Insertion delay of the rising edge, in ps (r21, ``func`` models, printed by ``make reports``)
+.. list-table:: Insertion delay of the rising edge, in ps (r25, ``func`` models, printed by ``make reports``)
    :header-rows: 1
 
    * - clock
@@ -189,13 +189,13 @@ cells.
      - TT
      - FF
    * - ``core_clk``
-     - 517 to 602
-     - 367 to 429
-     - 276 to 331
+     - 494 to 588
+     - 355 to 430
+     - 271 to 339
    * - ``ring_clk``
-     - 205 to 234
-     - 152 to 170
-     - 120 to 133
+     - 214 to 236
+     - 158 to 172
+     - 124 to 135
 
 ``ring_clk`` may have any phase relation to ``core_clk``.
 
@@ -236,9 +236,9 @@ delay and slew of its own drivers. Each input carries the block's own pin
 capacitance. Each output has one clock-to-output table against its load,
 from 1.44 to 92.16 fF, which gives the latest arrival. The chip's timer
 takes that table for hold as well, while the earliest arrival at an output
-is up to 47 ps sooner at SS (r21). The models also leave out the
+is up to 48 ps sooner at SS (r25). The models also leave out the
 block's 5% on-chip variation derates, which move a port's slack by up to
-48 ps at SS (r21). Both figures are printed by ``make handoff_check``.
+49 ps at SS (r25). Both figures are printed by ``make handoff_check``.
 The chip level must keep these margins at the block's ports, or time the
 ports flat with the netlist and SPEF.
 
@@ -305,7 +305,7 @@ use. During scan shift both clock ports carry the shift clock, ``test_mode``
 and ``scan_en`` are high, and each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``, inverting its data at every stage.
 
-.. list-table:: Scan chains (r21, printed by ``make check-scan-shift``)
+.. list-table:: Scan chains (r25, printed by ``make check-scan-shift``)
    :header-rows: 1
 
    * - chains
@@ -313,12 +313,12 @@ and ``scan_en`` are high, and each chain runs from ``scan_in[i]`` to
      - flops in each
    * - 0 to 14
      - ``core_clk``
-     - 742 or 743
+     - 765 or 766
    * - 15
      - ``ring_clk``
      - 184
 
-One load of the longest chain takes 7.43 us at 100 MHz. The chains of the
+One load of the longest chain takes 7.66 us at 100 MHz. The chains of the
 twelve copies may be joined or run in parallel at the chip level.
 
 The memory test is run by setting ``mbist_mode``, writing
@@ -340,7 +340,7 @@ OBS of its layer. The stream-out draws a DEF pin on the pin datatype of its
 layer only, so the routed wire starts inside the pin shape: on up to 71% of
 a pin shape, the first 60 nm of its 84 nm from the die edge, there is pin
 datatype alone, and the 25 inputs that reach no cell have no drawn metal at
-all (r21). The check counts the pin datatype as metal and prints both
+all (r25). The check counts the pin datatype as metal and prints both
 figures. The chip's wire to a pin should therefore run the full depth of
 the pin shape. It then loads the
 LEF and the nine Liberty models in OpenROAD and checks that every model has

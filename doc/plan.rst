@@ -391,7 +391,7 @@ pin to its capture register (1.111 ns less 445 ps and 30 ps of
 uncertainty), and an east input 526 ps.
 Every port delay is set from the register nearest the mean arrival of the
 built tree (Integration notes, section Clocks), so the ``core_clk``
-insertion delay, 517 to 602 ps at SS in run r21, moves the reference of the
+insertion delay, 494 to 588 ps at SS in run r25, moves the reference of the
 budgets and is not taken from them. An output has the same time as an input
 of its group for clock-to-output and the wire to its pin, less its
 register's lateness against the mean arrival, so output registers sit at

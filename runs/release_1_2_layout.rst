@@ -11,7 +11,8 @@ release's ECO stage and was resumed from its saved databases each time
 (below). The final layout met setup and hold in every mode and corner,
 ``make signoff`` gave SIGNOFF PASS on every check but ``record``, whose
 figures were still those of r21, and every one of the project's own checks
-passed. With r25's record written, the release run gave SIGNOFF PASS.
+passed. ``signoff run --record`` then wrote ``runs/signoff.csv`` from
+r25 for the release run, which compares the figures with it.
 
 Stages
 ------

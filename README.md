@@ -11,14 +11,14 @@ control ring and ten SRAM macros, and is placed twelve times on the chip.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed layout of run r21 (commit e05f831), drawn by
+The picture shows the routed layout of run r25 (release 1.2), drawn by
 `flow/layout_image.py`: the pattern-table SRAMs P0 and P1 on the west, the
 queue SRAMs Q0 to Q7 along the north and south edges, signal routing on M2
 and M3 (green), M4 and M5 (blue) and M6 and M7 (amber) over the standard-cell
 rows, and the signal pins on the west, east and south edges. The supply mesh
 is left out.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 makes two changes to release 1.1's RTL:
 
@@ -34,8 +34,19 @@ Release 1.2 makes two changes to release 1.1's RTL:
   at nodes of the new bases. After such a rewrite, `dmd_ready` stays low
   until the held demands have left the input slice.
 
-Release 1.2 is laid out by the flow from this RTL, on twelve threads. The
-reservation limit was first made as a functional ECO on release 1.1's
+Release 1.2 is laid out by the flow from this RTL, on twelve threads.
+**Release 1.2 is not signed off yet.** Run r25 is its run of record
+(`runs/release_1_2_layout.rst`): `make signoff` from a clean clone, with
+the RTL of commit cc105ac and the flow of commit a247896, resumed twice in
+the ECO stage from its saved databases. Its final layout met setup and hold
+in every mode and corner, and every one of the project's own checks passed.
+Sign-off passed every check but `record`, which still held r21's figures.
+`signoff run --record` has written `runs/signoff.csv` from r25, and the
+release run on r25's database, which compares the figures with that
+record, had not ended when this was written. The targets table below is
+r25's.
+
+The reservation limit was first made as a functional ECO on release 1.1's
 final database; the new layout replaces it. The ECO's patches, scripts and
 sign-off configuration stay in `eco/reservation_limit/` and
 `signoff/integrity_scheduler_reservation_limit.toml`, outside the build
@@ -47,34 +58,16 @@ written. `doc/layout_eco.png`, drawn by `flow/layout_image.py` at width
 900 from run e2's `build/eco/reservation_limit/flow/6_final.def`, shows
 that layout.
 
-**Release 1.2 is not signed off.** Run r25, a clean `make signoff` from a
-clone of commit cc105ac, routed the layout with 0 overflow and 0
-violations, and then stopped in the release's ECO clock step, whose
-detailed route ended on DRT-1231 at an untouched scan input
-(`runs/release_1_2_layout.rst`). No final layout, sign-off or own check
-of release 1.2 exists. What stands:
+Tests of the two changes:
 
 | item | result |
 |---|---|
-| bench on the RTL, twelve runs | 12 of 12 pass (`python3 tb/run.py`); `test=base_rewrite` runs after `test=reservations` in one run, with a power-on between them |
 | held demands across a base rewrite (`test=base_rewrite`) | passes on the RTL of commit cc105ac and on 20 further seeds; fails on the RTL before the front end's copy of the bases (commit b4fb7b4) with a level 0 check of a demand accepted before the rewrite at its node under the new bases; fails on each of four hand mutants of the copy's logic on all 20 seeds |
 | broken reservation limit, boundary and idle override (`test=reservation_hold`), `+resv_forever` | pass; the release 1.1 RTL fails both (job never presented, watchdog) |
-| reference model's own tests | 31 pass (`python3 model/test_model.py`) |
-| sign-off lock, design and bench on commit d23cd3a | pass (design 14 of 14, twelve runs; bench 16 of 16) |
-| sign-off coverage and mutants | pass on commit efbd5aa with thirteen separate runs (mutants 28 of 30, 19 of 20 in control logic); not run again on the twelve-run bench |
-| layout (run r25) | repair after the tree -27.5 ps at SS; every mode passes the hold gate; global route 0 overflow, setup -4.94 ps and hold +10.05 ps after its repair; detailed route 0 violations |
-| release ECO steps, final layout, sign-off, own checks | not run to the end: the ECO clock step stopped on DRT-1231 (skew 88.9 ps at SS before it, 26 delay buffers inserted); resumed with the access retry, its third run routed with 0 violations; the steps after it not recorded |
+| bench on the RTL | twelve runs; `test=base_rewrite` runs after `test=reservations` in one run, with a power-on between them |
 
-What stays open for release 1.2:
+What stays open in release 1.2:
 
-- The release flow's ECO clock and hold steps now route through an access
-  retry for DRT-1231 (`flow/access_retry.tcl`, up to six runs a step).
-  Resumed from r25's routed database, the clock step's first run stopped
-  at the same pin, and its second, with that net routed afresh, at another
-  untouched scan input; the third routed with 0 violations. The ECO's
-  setup and hold steps that follow had not ended when this was written
-  (`runs/release_1_2_layout.rst`), so no run has yet passed the whole ECO
-  stage.
 - Mutant survivors 6 (`u_mbist.active_q`), 31 (queue 6's `bist_in_range`
   stuck at 0) and 93 (`|queue_busy` in the scoreboard's wake, which costs
   only power) have no test that catches them (`runs/mutants.rst`). A draw
@@ -87,55 +80,45 @@ What stays open for release 1.2:
   that soon after `enable` is cleared, since a ring write takes several
   core cycles, but no bench run rewrites the bases with prefetches in
   flight.
+- The ECO stage's make rule starts again from its first step, with the
+  access retry's list of pins emptied, so a stage stopped after the clock
+  step repeats the clock step's runs. r25 was resumed from the clock
+  step's database by the rule's own commands (`runs/release_1_2_layout.rst`,
+  section The stop).
 
 ## Status
 
-Release 1.1 is **signed off**; release 1.2 is not yet (above). Run r21
-is release 1.1's run of record: one `make
-signoff` from a clean checkout of commit e05f831, every stage in a single
-pass with none resumed, in 18,317 s on eight threads, with trial runs sharing the machine. Sign-off gave
-SIGNOFF PASS, and every one of the project's own checks passed (`make
-signoff` exit status 0). r21 is the first clean run of three changes for
-quarter-load power: the clock tree's balancing chains are rebuilt from the
-delay cell, hold repair may use the kit's delay cells, and the ECO returns
-cells with setup slack to spare to a slower flavour for leakage. They took
-the quarter-load ratio from 39.0% in r20 to 37.7%
-(`runs/quarter_power.rst`, sections Delay chains, delay cells and leakage,
-and Run r21). `signoff run --release` on r21's database gave SIGNOFF
-PASS as well, and release 1.1 is made from it (see Release 1.1).
-`runs/release.rst` records r20, the run of
-record before, and `runs/electrical_eco.rst`, `runs/clock_eco.rst`,
-`runs/closure_runs.rst` and `runs/preroute_timing.rst` the runs that led
-there. `signoff/pending` is empty. Commits after e05f831 up to b1dbb6e
-change records, documents, one comment in `flow/eco.tcl` and the ECO's own
-files, and no command of the release flow; commits b4fb7b4 and cc105ac
-change the RTL, `make signoff`, CI and the flow's thread count for release
-1.2.
+Release 1.2 is not signed off yet (above). Release 1.1 was signed
+off from run r21 (see Release 1.1), one `make signoff` from a clean
+checkout of commit e05f831 with no stage resumed; `runs/release.rst` and
+`runs/quarter_power.rst` record it and the runs that led there, with
+`runs/electrical_eco.rst`, `runs/clock_eco.rst`, `runs/closure_runs.rst`
+and `runs/preroute_timing.rst`. `signoff/pending` is empty.
 
 What stays open:
 
-- In the ECO session of r21 the worst setup slack read -2,890.89 ps after
-  the leakage swaps, while the swapped database timed in a fresh session
-  read +5.63 ps, as the mode gates and sign-off did. r22 repeated it, and
-  in the same session every path group's worst path met timing, so the
-  figure is the timer's stale summary (`runs/eco_session_slack.rst`).
+- In the ECO session the worst setup slack reads about -3,000 ps after the
+  leakage swaps (-2,890.89 ps in r21, -3,031.09 ps in r25), while the
+  swapped database timed in a fresh session meets timing, as the mode gates
+  and sign-off did (+5.63 ps in r21, +5.18 ps in r25). In r21 and r22 every
+  path group's worst path met timing in the same session, so the figure is
+  the timer's stale summary (`runs/eco_session_slack.rst`).
 - Sign-off's `lef` check cannot judge the block's abstract: it belongs to
   drawn layouts, and signoff has no deck for them in ASAP7 (`error run:
   asap7 has no deck for drawn layouts`). The block's configuration has no
   `lef` check, so no pending row can hold it (`signoff/pending:
-  integrity_scheduler:lef must name one check of this configuration`,
-  tried again with signoff 1.6d and with the installed signoff on
-  2026-12-28 and 2026-12-29, whose block checks still have no `lef`).
-  The hand-off check's first item, which holds the LEF against the GDS,
-  stands in for it (see Hand-off views).
+  integrity_scheduler:lef must name one check of this configuration`).
+  Tried again with signoff 1.6d on 2026-12-30: `--only` still offers no
+  `lef` for this block. The hand-off check's first item, which holds the
+  LEF against the GDS, stands in for it (see Hand-off views).
 - The repairs do not repeat exactly with the same inputs. r20 and r19 part
   at the detailed placement of the placement stage (26,037 cells mirrored
   against 26,038), and every later figure differs a little. The cause is
   the tool's mirroring step (`runs/placement_repeat.rst`). Run r20b, a
   second clean `make signoff` of f2d4b51, repeated r19's placement and
-  figures and also gave SIGNOFF PASS with every own check passing. A new
-  `make signoff` reproduces the figures below closely, not always to the
-  last digit.
+  figures and also gave SIGNOFF PASS with every own check passing. r25 has
+  not been repeated, so a new `make signoff` of release 1.2 is expected
+  to reproduce its figures closely, not always to the last digit.
 
 Release 1.1's RTL was frozen at commit 9e64f45, with one change since, the
 quarter-load clock gating of commit e0ce3cb, whose reason is the
@@ -143,33 +126,33 @@ quarter-load power record (`runs/quarter_power.rst`). Release 1.2 changes
 it at commits b4fb7b4 (reservation limit) and cc105ac (bases of
 acceptance).
 
-| target | limit | measured in r21 | source |
+| target | limit | measured in r25 | source |
 |---|---|---|---|
 | sustained demand rate | at least 0.999 per cycle | 1.0000 | bench `test=workload`, sign-off |
 | sustained check rate | at least 3.996 per cycle | 4.0000 | bench `test=workload` |
 | demand accept to first check | at most 10 cycles | 5 | bench `test=latency` |
 | bench runs, RTL and final netlist | all pass | 12 of 12 on the RTL; every gate-level run on the synthesized and final netlists (24 of 24 items) | sign-off bench and gatesim |
 | memory test on the final netlist | passes | passes (`test=mbist` in gatesim) | sign-off gatesim |
-| line and branch coverage | 90% each | 100% (828 of 828) and 100% (433 of 433), two model branches excluded with reasons | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 | sign-off mutants |
-| synthesized cells | at most 1.5 x 96,000 | 71,594 at `FILTER_ENTRIES` = 32 | sign-off size |
+| line and branch coverage | 90% each | 100% (845 of 845) and 100% (443 of 443), two model branches excluded with reasons | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | sign-off mutants |
+| synthesized cells | at most 1.5 x 96,000 | 73,143 at `FILTER_ENTRIES` = 32 | sign-off size |
 | die area, outline at 53% | 25,250 to 25,970 um2 | 25,656 um2 (182.736 x 140.400 um) | sign-off goals |
-| setup at SS, every mode | no negative slack | +5.63 ps | sign-off slack |
-| hold at SS, TT and FF, every mode | no negative slack | +2.63 ps (FF) | sign-off slack |
-| slew, capacitance, fanout | Liberty and SDC limits | worst data slew 289.9 ps at SS against 320; worst capacitance 12.1 fF against 23.0; neither Liberty nor the SDC limits fanout | sign-off electrical |
-| clock pin slew at TT | at most 60 ps | 48.4 ps | sign-off clocks |
-| core clock skew, every register and SRAM clock pin | at most 80 ps | 63.8 ps SS, 51.1 TT, 46.8 FF | `scripts/clock_skew.py` |
-| port register skew | 5% of the clock period | 38.3 ps at SS (core), 16.5 ps (ring) | sign-off clocks |
-| utilization at floorplan | 53% | 52.9% | `scripts/check_floorplan.py` |
+| setup at SS, every mode | no negative slack | +5.18 ps | sign-off slack |
+| hold at SS, TT and FF, every mode | no negative slack | +2.05 ps (FF) | sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | worst data slew 302.7 ps at SS against 320; worst capacitance 12.0 fF against 23.0; neither Liberty nor the SDC limits fanout | sign-off electrical |
+| clock pin slew at TT | at most 60 ps | 49.6 ps | sign-off clocks |
+| core clock skew, every register and SRAM clock pin | at most 80 ps | 73.9 ps SS, 62.2 TT, 60.2 FF | `scripts/clock_skew.py` |
+| port register skew | 5% of the clock period | 26.9 ps at SS (core), 5.8 ps (ring) | sign-off clocks |
+| utilization at floorplan | 53% | 53.9% | `scripts/check_floorplan.py` |
 | die aspect ratio | 1.3:1 | 1.3015:1 | `scripts/check_floorplan.py` |
-| flops behind clock gates | at least 95% | 99.2% (11,225 of 11,319) | `scripts/power_ratios.py` |
-| idle power / full load, standard cells at SS | at most 15% | 6.5% (estimate) | `scripts/power_ratios.py` |
-| quarter load / full load, standard cells at SS | at most 40% | 37.7% (estimate), two points inside the limit for the estimate | `scripts/power_ratios.py` |
-| SLVT share of instances | at most 35% | 2.3% (1,858 of 80,456) | `scripts/slvt_share.py` |
+| flops behind clock gates | at least 95% | 97.8% (11,409 of 11,665) | `scripts/power_ratios.py` |
+| idle power / full load, standard cells at SS | at most 15% | 7.7% (estimate) | `scripts/power_ratios.py` |
+| quarter load / full load, standard cells at SS | at most 40% | 38.8% (estimate) | `scripts/power_ratios.py` |
+| SLVT share of instances | at most 35% | 2.9% (2,417 of 82,675) | `scripts/slvt_share.py` |
 | scan shift, 16 chains, final netlist | every chain | 16 of 16 pass | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state run passes | passes, 256 checks | `tests/xprop/run_xprop.py` |
-| static IR drop at workload power | at most 2.4% per rail | 1.46% VDD, 1.56% VSS (estimate) | sign-off ir |
-| static IR drop at 1.25 times workload power | at most 3% per rail | 1.89% VDD, 2.15% VSS at SS (estimate) | `make reports`, `runs/handoff/ir.txt` |
+| static IR drop at workload power | at most 2.4% per rail | 1.48% VDD, 1.60% VSS (estimate) | sign-off ir |
+| static IR drop at 1.25 times workload power | at most 3% per rail | 1.91% VDD, 2.20% VSS at SS (estimate) | `make reports`, `runs/handoff/ir.txt` |
 | DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off drc and lvs |
 | routing | no overflow, no violation | 0 overflow, 0 violations | flow and sign-off routing |
 | hand-off views | load, place twelve times, agree with the block | hand-off check passes, and fails on each of its five bad inputs | `make views` |
@@ -203,7 +186,7 @@ integration notes' pitch over the bump grid, and sets each model's port
 timing at SS against the routed block's.
 
 `runs/handoff/` holds the check's output and the power, IR and timing
-reports of run r21, made from its signed-off database by `make
+reports of run r25, made from its final database by `make
 handoff_check handoff_check_cases` and `make reports` after `make
 signoff` had finished. The views are built, not committed.
 
@@ -260,14 +243,16 @@ are used in place.
 | `make checks` | the project's own checks on the final database: floorplan and scan rules, scan shift through every chain, core clock skew, power ratios, SLVT share and the four-state reset run |
 | `make layout_image` | the picture above, from the final DEF |
 
-`build/` holds every generated file and is not committed. `make signoff`
-took 5 h 5 min on eight threads for run r21, with trial runs sharing the machine (4 h 16 min for r20). `.ci/run` passed on a clean clone of
-commit ae381ee with an empty HOME in 1,227 s, all 8 steps passing, while
-run e2's ECO stages shared the machine. Since that commit CI runs the
-patched design's lock, design and bench checks, and its coverage and
-mutants (about twelve minutes) run in the ECO's full sign-off under `make
-signoff`; with them, on commit 287f297, CI took 2,039 s. Before the
-release 1.2 steps it passed on commit 2108ffe in 1,012 s. One earlier run, on commit
-9074bfe, stopped in sign-off's mutant check, which could not start its
-bench script (`prlimit: failed to execute .../test=workload.sh: Text file
-busy`), and passed when run again with nothing changed.
+`build/` holds every generated file and is not committed. In run r25 the
+stages from synthesis to the final timing reports took 20,405 s (5 h 40
+min) of run time on twelve threads, not counting the ECO clock step's
+three stopped runs (2,864 s), and the full sign-off took 56 min beside
+the project's own checks. Run r21 took 5 h 5 min on eight threads, with
+trial runs sharing the machine. CI runs five steps (sign-off's lock,
+design, bench, coverage and mutants; the four-state reset run; the flow
+through global placement with its checks; sign-off's early checks; the
+floorplan and scan rules), and passed on commit a247896 in 1,049 s. One
+earlier run, on commit 9074bfe, stopped in sign-off's mutant check, which
+could not start its bench script (`prlimit: failed to execute
+.../test=workload.sh: Text file busy`), and passed when run again with
+nothing changed.
