@@ -23,7 +23,7 @@ integrity_scheduler,period_ns,1.111
 integrity_scheduler,power_mw,38.4354
 integrity_scheduler,setup_slack_ns,0.005184
 integrity_scheduler,synth_cells,73143
-integrity_scheduler,timed_endpoints,71665
+integrity_scheduler,timed_endpoints,73969
 integrity_scheduler,wire_length_um,630889
 integrity_scheduler_reservation_limit,bench_check_rate,4
 integrity_scheduler_reservation_limit,bench_demand_rate,1
