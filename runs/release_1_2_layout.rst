@@ -9,10 +9,11 @@ the commits in between change the bench, the model, the cases and the
 documents, which no layout stage reads. The run stopped twice in the
 release's ECO stage and was resumed from its saved databases each time
 (below). The final layout met setup and hold in every mode and corner,
-``make signoff`` gave SIGNOFF PASS on every check but ``record``, whose
+``make signoff``'s sign-off passed every check but ``record``, whose
 figures were still those of r21, and every one of the project's own checks
 passed. ``signoff run --record`` then wrote ``runs/signoff.csv`` from
-r25 for the release run, which compares the figures with it.
+r25, and the release run on r25's database gave SIGNOFF PASS (section
+Release sign-off).
 
 Stages
 ------
@@ -175,3 +176,41 @@ tracing of ``scripts/power_ratios.py``.)
 
 Not run: a second clean ``make signoff`` of the same commit, which would
 show whether the placement repeats.
+
+Release sign-off
+----------------
+
+``signoff run signoff/integrity_scheduler.toml --only
+size,placement,power,routing,bench,slack,clocks,ir --record`` wrote r25's
+figures into ``runs/signoff.csv``. The first release run on r25's
+database (``--release``, from r25's checkout of commit a247896 with that
+file in place) then failed
+``record`` on one figure that those checks do not make:
+
+.. code-block:: text
+
+   FAIL  record       27 of 28 items passed, 0 s
+           fail timed_endpoints: 73969, recorded as 71665 (within 1.43e+03)
+   SIGNOFF FAIL integrity_scheduler (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The figure comes from the ``constrained`` check. ``signoff run --only
+constrained --record`` on the same database (3,198 s) wrote it, commit
+722d54a committed the file, and the second release run, from a checkout of
+722d54a on r25's database, passed in 3,398 s of wall time (15:27 to 16:24):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 921 s
+   PASS  mutants      2 of 2 items passed, 1350 s
+   PASS  clocks       24 of 24 items passed, 3245 s
+   PASS  constrained  26 of 26 items passed, 3246 s
+   PASS  sdc          30 of 30 items passed, 3247 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 150 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS integrity_scheduler: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Its figures are those of the record run above (setup +5.18 ps, hold
++2.05 ps, 73,143 synthesized cells, cell area 11,323 um2, 73,969 timed
+endpoints). The mutant check drew the same three survivors (6, 31 and 93)
+as the full run.

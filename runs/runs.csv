@@ -83,3 +83,4 @@ r12 routed,r12,b0af6f4,5_2_route,-72.0,-22360.5,0.1,0,0,,
 "r25 ECO clock step: skew 88.9 ps at SS before, 26 delay buffers; its detailed route stopped on DRT-1231 at an untouched scan input, make signoff ended there",r25,cc105ac,5_2_eco,,,,,,,
 "r25 ECO stage resumed: clock step through the access retry, third run 0 violations (skew 88.9 to 73.9 ps at SS); 124 setup swaps, 3,304 leakage swaps, 53 hold delay buffers in one run; every mode passes its gate",r25,a247896,5_2_eco,5.18,0,2.05,0,0,,
 "r25 final, make signoff: every check passes but record (figures of r21), every own check passes, quarter/full 38.8%",r25,a247896,6_final,5.18,0,2.05,0,0,11323,82675
+"r25 release run: signoff --release on the final database, after timed_endpoints was recorded (commit 722d54a), SIGNOFF PASS, 29 checks, 3,398 s",r25,722d54a,signoff,5.18,0,2.05,0,0,11323,82675

@@ -34,17 +34,21 @@ Release 1.2 makes two changes to release 1.1's RTL:
   at nodes of the new bases. After such a rewrite, `dmd_ready` stays low
   until the held demands have left the input slice.
 
-Release 1.2 is laid out by the flow from this RTL, on twelve threads.
-**Release 1.2 is not signed off yet.** Run r25 is its run of record
-(`runs/release_1_2_layout.rst`): `make signoff` from a clean clone, with
-the RTL of commit cc105ac and the flow of commit a247896, resumed twice in
-the ECO stage from its saved databases. Its final layout met setup and hold
-in every mode and corner, and every one of the project's own checks passed.
-Sign-off passed every check but `record`, which still held r21's figures.
-`signoff run --record` has written `runs/signoff.csv` from r25, and the
-release run on r25's database, which compares the figures with that
-record, had not ended when this was written. The targets table below is
-r25's.
+Release 1.2 is laid out by the flow from this RTL, on twelve threads, and
+is **signed off** from run r25 (`runs/release_1_2_layout.rst`): `make
+signoff` from a clean clone, with the RTL of commit cc105ac and the flow of
+commit a247896, resumed twice in the ECO stage from its saved databases.
+Its final layout met setup and hold in every mode and corner, and every one
+of the project's own checks passed. That run's sign-off passed every check
+but `record`, which still held r21's figures. `signoff run --record`
+wrote `runs/signoff.csv` from r25 in two runs (the checks that make the
+figures, then `--only constrained` for `timed_endpoints`, which the first
+left out), and `signoff run signoff/integrity_scheduler.toml --release`
+on r25's database, from a checkout of commit 722d54a, gave SIGNOFF PASS in
+3,398 s: 29 checks passed, with the record of r25's figures matched. An
+earlier release run, before `timed_endpoints` was recorded, failed `record`
+on that figure alone (73,969 against r21's 71,665). The targets table
+below is r25's.
 
 The reservation limit was first made as a functional ECO on release 1.1's
 final database; the new layout replaces it. The ECO's patches, scripts and
@@ -88,7 +92,7 @@ What stays open in release 1.2:
 
 ## Status
 
-Release 1.2 is not signed off yet (above). Release 1.1 was signed
+Release 1.2 is **signed off** from run r25 (above). Release 1.1 was signed
 off from run r21 (see Release 1.1), one `make signoff` from a clean
 checkout of commit e05f831 with no stage resumed; `runs/release.rst` and
 `runs/quarter_power.rst` record it and the runs that led there, with
