@@ -34,8 +34,11 @@ Release 1.2 makes two changes to release 1.1's RTL:
   at nodes of the new bases. After such a rewrite, `dmd_ready` stays low
   until the held demands have left the input slice.
 
-Release 1.2 is laid out by the flow from this RTL, on twelve threads, and
-is **signed off** from run r25 (`runs/release_1_2_layout.rst`): `make
+Release 1.2 is commit 58f2edb. Its RTL, flow, constraints and scripts for
+every stage are those of commit a247896; the commits after it add only
+r25's records, hand-off reports, layout picture and the sign-off record
+`runs/signoff.csv` written from r25. It is laid out by the flow on twelve
+threads, and is **signed off** from run r25 (`runs/release_1_2_layout.rst`): `make
 signoff` from a clean clone, with the RTL of commit cc105ac and the flow of
 commit a247896, resumed twice in the ECO stage from its saved databases.
 Its final layout met setup and hold in every mode and corner, and every one
